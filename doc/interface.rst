@@ -1,0 +1,449 @@
+Interface
+=========
+
+This page gives everything that can be seen at the ports and registers of
+``alic``. A testbench can be written from it and from the arithmetic in the
+plan (see *Arithmetic* in the plan) without reading the RTL.
+
+Ports
+-----
+
+Every core port is sampled and driven on the rising edge of ``clk``. Every
+ring port is sampled and driven on the rising edge of ``ring_clk``. A
+valid/ready transfer takes place on an edge where both are high. The block
+drives every ready low while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 12 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 889 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+   * - ``fft_valid``
+     - in
+     - 1
+     - clk
+     - Downstream beat present
+   * - ``fft_ready``
+     - out
+     - 1
+     - clk
+     - Beat accepted on this edge if ``fft_valid`` is high
+   * - ``fft_i``, ``fft_q``
+     - in
+     - 16 each
+     - clk
+     - Subcarrier value after the FFT, two's complement
+   * - ``fft_index``
+     - in
+     - 12
+     - clk
+     - Subcarrier index ``k``, 0 to 4095
+   * - ``fft_sos``
+     - in
+     - 1
+     - clk
+     - First beat of a downstream symbol
+   * - ``eq_valid``
+     - out
+     - 1
+     - clk
+     - Result beat present
+   * - ``eq_ready``
+     - in
+     - 1
+     - clk
+     - Equalizer takes the beat
+   * - ``eq_i``, ``eq_q``, ``eq_index``, ``eq_sos``
+     - out
+     - 16, 16, 12, 1
+     - clk
+     - Result, with the index and start flag of its input beat
+   * - ``map_valid``, ``map_ready``
+     - in, out
+     - 1
+     - clk
+     - Upstream transmit point handshake
+   * - ``map_i``, ``map_q``
+     - in
+     - 8 each
+     - clk
+     - Pre-equalized transmit point, two's complement
+   * - ``map_index``
+     - in
+     - 11
+     - clk
+     - Point index, 0 to 2047
+   * - ``map_sos``
+     - in
+     - 1
+     - clk
+     - First point of an upstream symbol
+   * - ``tim_valid``, ``tim_ready``
+     - in, out
+     - 1
+     - clk
+     - Timing word handshake
+   * - ``tim_word``
+     - in
+     - 16
+     - clk
+     - Timing word, one per downstream symbol
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - Ring slot in use
+   * - ``ring_in_data``
+     - in
+     - 52
+     - ring_clk
+     - Ring word
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 52
+     - ring_clk
+     - Ring slot to the next node, one cycle after it came in
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     -
+     - Scan chains 0 to 7 (chains 0 to 6 on ``clk``, 7 on ``ring_clk``)
+
+In functional mode ``scan_en`` and ``test_mode`` are held low. Before scan
+insertion ``scan_out`` is driven low.
+
+Downstream path
+---------------
+
+Beats arrive in ascending index order within a symbol, each symbol starting
+with a beat that has ``fft_sos`` high. Every accepted beat leaves on the
+``eq_*`` port exactly once, in the order of acceptance, with its own
+``eq_index`` and ``eq_sos``. Only ``eq_i`` and ``eq_q`` change:
+
+* ``eq = sat16(fft - leak)`` for I and Q separately, where ``leak`` is the
+  rounded 32-tap sum defined in the plan for subcarrier ``k``.
+* ``leak`` is zero when cancellation is not applied for the symbol, when the
+  descriptor of group ``k >> 4`` has its enable bit clear, for every beat
+  of a symbol whose timing word is in error, and for beats that arrive after
+  a core reset and before the first ``fft_sos`` beat.
+
+The output values never depend on stalls on any port.
+
+Subcarrier groups
+~~~~~~~~~~~~~~~~~
+
+The eight indices that share ``index[11:3]`` form a lane group. Beats of one
+group are processed together. A group is closed by its beat with
+``index[2:0] = 7``, or by a presented beat that cannot join it: one in
+another lane group, one with ``fft_sos`` high, or one whose index is not
+above the previous accepted beat's index. The last case also sets the sticky
+status bit ``ORDER`` (a descending or a repeated index). The beat that closed
+the group starts a new one, even when it has the same ``index[11:3]``, and is
+processed normally.
+
+A group that has been started but not closed is held open for as long as no
+beat is presented. The block does not time a group out.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``eq_ready`` high and the needed timing word and upstream symbols
+available, a symbol of 3,840 contiguous subcarriers that starts at a multiple
+of 8 is accepted in at most 15,360 cycles, counted from the edge that
+accepts its first beat to the edge that accepts its last. The latency of a
+beat, from the edge that accepts it on ``fft_*`` to the edge that transfers
+it on ``eq_*``, is at most 44 cycles in any run without stalls, whatever the
+pattern of indices.
+
+Upstream path
+-------------
+
+The mapper presents each upstream symbol as points in strictly ascending
+``map_index`` order, the first with ``map_sos`` high. A symbol with no point
+in the band is presented as one zero point. Points not presented read as
+zero.
+
+A symbol is complete when either of these has happened:
+
+* the next ``map_sos`` beat is presented (``map_valid`` high, whether or not
+  it is accepted), or
+* its point with ``map_index = 2047`` is accepted.
+
+The mapper ends the last symbol of every burst with a point at index 2047,
+a zero point where it carries no data, so that the symbol completes without
+waiting for the next burst. A point whose index is not above the previous
+point of the same symbol is dropped and sets the sticky status bit
+``MAP_ORDER``.
+
+Upstream symbols are numbered modulo 4 in the order in which their
+``map_sos`` beats are accepted, continuously across bursts. The first symbol
+whose ``map_sos`` beat is accepted after a core reset is number 0. Points
+that arrive after a core reset and before the first ``map_sos`` beat are
+taken and dropped.
+
+``map_ready`` is low while all three transmit buffers hold symbols that are
+still needed (see *Timing word* below) and the block needs a fourth.
+
+Timing word
+~~~~~~~~~~~
+
+The timing unit sends one word for every downstream symbol, in symbol order,
+without waiting for the mapper. The first word after a core reset belongs to
+the first downstream symbol whose ``fft_sos`` beat is accepted after the
+reset. The timing unit and the mapper restart their numbering with the core
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Meaning
+   * - 15
+     - ``A``: symbol ``n`` overlaps the FFT window
+   * - 14
+     - ``B``: symbol ``n + 1`` (modulo 4) overlaps the FFT window
+   * - 13
+     - Reserved, write 0, ignored
+   * - 12:11
+     - ``n``. With neither symbol present, the number of the next upstream
+       symbol to start
+   * - 10:0
+     - Boundary between A and B in the window, in units of two samples,
+       kept in the ``TIMING`` register only
+
+The block takes a word when it accepts the first beat of a downstream
+symbol (``fft_sos`` high), and holds that beat's group until the word has
+arrived. The block keeps ``base``, the ``n`` of the last word taken, which is
+0 after a core reset. With ``d = (n - base) mod 4``:
+
+* ``d`` of 0, 1 or 2: every buffered symbol numbered ``base`` up to
+  ``n - 1`` is released, and ``base`` becomes ``n``. The symbol's frames then
+  wait until every symbol that the word marks present is complete. An absent
+  symbol adds zero to every sum.
+* ``d = 3``: the word names a symbol that has already been released. The
+  whole downstream symbol passes with zero leakage, no buffer is released,
+  ``base`` is kept and the sticky status bit ``RELEASED`` is set.
+
+The timing word, the wait and the release apply whether or not cancellation
+is enabled.
+
+Control ring
+------------
+
+The ring is a daisy chain of nodes on ``ring_clk``. The node in ``alic``
+takes one word per cycle from ``ring_in_*`` and drives it, or its
+replacement, on ``ring_out_*`` one cycle later. A slot with
+``ring_in_valid`` low is empty. The node number ``NODE`` is a parameter of
+``alic``, 1 by default.
+
+.. list-table:: Ring word
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 51:48
+     - node
+     - Node that the word is addressed to
+   * - 47
+     - retry
+     - Set by a node that could not take the command
+   * - 46
+     - error
+     - Set in a response to a refused command
+   * - 45:44
+     - op
+     - 1 write, 2 read, 3 response, 0 reserved
+   * - 43:32
+     - address
+     - Register address
+   * - 31:0
+     - data
+     - Write data, or read data in a response
+
+The node takes a word when it is valid, addressed to ``NODE``, has op 1 or
+2, and has the retry and error flags clear. Every other word passes
+unchanged. A taken command leaves an empty slot. The command goes through an
+eight-entry command FIFO to the core, which executes commands one at a time
+in order, and returns one response for each through an eight-entry response
+FIFO. The node puts each response into the next empty slot, its own freed
+slot included. A response has the node number, op 3, the command's address,
+the error flag as below, and as data the read value for a read or the
+written data for a write.
+
+Retry
+~~~~~
+
+A command is returned with its retry flag set, and has no effect, when:
+
+* the command FIFO is full,
+* the core, or the core end of either FIFO, is in reset, or
+* an earlier command has been retried and that first retried command has not
+  come round again.
+
+The ring controller sends a retried word again with its retry flag clear. The
+node keeps the first retried word. Until a word equal to it in node, op,
+address and data arrives and is taken, every later command for this node is
+retried too, so accepted commands keep their program order.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 62
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000-0x3FF
+     - ``KERNEL``
+     - RW
+     - One tap per address. Bit 9 is the symbol (0 for A, 1 for B), bits
+       8:4 the zone, bits 3:0 the tap ``t = d + 8``. Data bits 23:12 are I,
+       11:0 are Q, 31:24 read 0
+   * - 0x400-0x4FF
+     - ``DESC``
+     - RW
+     - Descriptor of group ``address[7:0]``. Data bits 11:0 are the signed
+       index offset ``o``, bit 12 the enable ``e``, bits 20:16 the zone
+       ``z``. Other bits read 0
+   * - 0x800
+     - ``CONTROL``
+     - RW
+     - Bit 0 is the cancellation enable request. Reset 0
+   * - 0x801
+     - ``STATUS``
+     - RO, W1C
+     - Bit 0 ``APPLIED``, the enable in force (read only). Sticky bits, each
+       cleared by writing 1: bit 1 ``ORDER``, bit 2 ``RELEASED``, bit 3
+       ``MAP_ORDER``. Reset 0
+   * - 0x802
+     - ``TIMING``
+     - RO
+     - Last timing word taken, bits 15:0
+   * - 0x803
+     - ``DS_COUNT``
+     - RO
+     - Downstream symbols started since the core reset, modulo 2^32
+   * - 0x804
+     - ``US_COUNT``
+     - RO
+     - Upstream symbols started since the core reset, modulo 2^32
+
+Reading any other address returns 0 with the error flag. Writing any other
+address, or a read-only register, has no effect and returns the error flag.
+Writing 0x801 with bit 0 set does not change ``APPLIED``.
+
+The tables are SRAMs and keep their contents through a reset of either
+domain. Their contents after power-up are unknown, so the kernel and
+descriptor tables must be loaded before cancellation is first enabled.
+
+Enable
+~~~~~~
+
+The enable request is applied at the next downstream start of symbol: the
+value of ``CONTROL`` bit 0 when the core accepts a ``fft_sos`` beat holds for
+that whole symbol and is shown as ``STATUS.APPLIED``. Which symbol first sees
+a new value depends on when the write crosses into the core, so software
+reads ``STATUS`` to learn it.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Table write while ``CONTROL`` bit 0 or ``APPLIED`` is 1
+     - Refused: no effect, response with the error flag. Every symbol in
+       flight keeps the table it started with
+   * - Table write while both are 0
+     - Written. A kernel write changes only its own tap
+   * - Ring read of a table against the pipeline's reads of the same SRAM
+     - The ring read waits for a cycle in which the pipeline does not read
+       that SRAM. The value read and the output stream are unaffected
+   * - ``CONTROL`` write against a ``fft_sos`` beat
+     - Order free. The new value holds either from that symbol or from the
+       next. No symbol sees a mixture
+   * - Commands retried after a full FIFO
+     - Executed in program order, as under *Retry*
+   * - Two commands to the same address
+     - Executed in the order in which they were taken
+   * - Timing word against the mapper's points
+     - Order free. A word may arrive before or after the points of the
+       symbols that it names. The frames wait for both
+   * - Timing word that names a released symbol (``d = 3``)
+     - Zero leakage for that downstream symbol, ``RELEASED`` set
+   * - Downstream index not above the previous one
+     - The beat starts a new group, ``ORDER`` set, the beat is processed
+   * - Upstream index not above the previous one
+     - The point is dropped, ``MAP_ORDER`` set
+
+Resets
+------
+
+Each domain has its own active-low reset, which may be asserted at any
+time and for any length (a single edge of its clock is enough).
+
+A core reset alone:
+
+* stops accepting on ``fft_*``, ``map_*`` and ``tim_*`` at once
+  (``*_ready`` low), drops every beat in flight and drives ``eq_valid`` low;
+* clears ``CONTROL``, ``STATUS``, ``TIMING``, both counters, the timing word
+  FIFO and the transmit buffers' state, and sets ``base`` to 0;
+* makes the ring node retry every command for it, while words for other
+  nodes pass unchanged. Commands still in the command FIFO are discarded,
+  and so are responses not yet sent. The node keeps retrying until the core
+  end of both FIFOs has left reset, which is never before the ring domain has
+  seen the core reset end.
+
+A ring reset alone:
+
+* drives ``ring_out_valid`` low, discards both FIFOs' contents, and clears
+  the retry state;
+* leaves the core running. A command that the core had already taken is
+  completed, and its response is discarded. The core end of both FIFOs is
+  held in reset until the core domain has seen the ring reset end.
+
+After either reset ends, the block accepts a transfer on the first cycle in
+which its ready is high, and every port works normally from then on.
