@@ -126,7 +126,7 @@ drives every ready low while the logic behind it is in reset.
      - out
      - 1, 52
      - ring_clk
-     - Ring slot to the next node, one cycle after it came in
+     - Ring slot to the next node, two ``ring_clk`` cycles after it came in
    * - ``scan_en``
      - in
      - 1
@@ -215,8 +215,10 @@ whose ``map_sos`` beat is accepted after a core reset is number 0. Points
 that arrive after a core reset and before the first ``map_sos`` beat are
 taken and dropped.
 
-``map_ready`` is low while all three transmit buffers hold symbols that are
-still needed (see *Timing word* below) and the block needs a fourth.
+``map_ready`` can be low on any cycle, for example while no transmit
+buffer is free for a new symbol or while a completed symbol is zero-filled.
+A buffer is free once its symbol has been released (see *Timing word*
+below).
 
 Timing word
 ~~~~~~~~~~~
@@ -248,16 +250,21 @@ reset.
 
 The block takes a word when it accepts the first beat of a downstream
 symbol (``fft_sos`` high), and holds that beat's group until the word has
-arrived. The block keeps ``base``, the ``n`` of the last word taken, which is
-0 after a core reset. With ``d = (n - base) mod 4``:
+arrived. The first symbol of a word is ``m``: ``n + 1`` when only B is
+present, ``n`` otherwise. The block keeps ``base``, the ``m`` of the last
+word taken, which is 0 after a core reset. With ``d = (m - base) mod 4``:
 
-* ``d`` of 0, 1 or 2: every buffered symbol numbered ``base`` up to
-  ``n - 1`` is released, and ``base`` becomes ``n``. The symbol's frames then
-  wait until every symbol that the word marks present is complete. An absent
-  symbol adds zero to every sum.
+* ``d`` of 0, 1 or 2: every symbol numbered ``base`` up to ``m - 1`` is
+  released, and ``base`` becomes ``m``. The symbol's frames then wait until
+  every symbol that the word marks present is complete. An absent symbol
+  adds zero to every sum.
 * ``d = 3``: the word names a symbol that has already been released. The
   whole downstream symbol passes with zero leakage, no buffer is released,
   ``base`` is kept and the sticky status bit ``RELEASED`` is set.
+
+A released symbol frees its buffer at once, even while its points are still
+arriving. The rest of its points, and every point of a released symbol that
+starts only after its release, are taken and dropped.
 
 The timing word, the wait and the release apply whether or not cancellation
 is enabled.
@@ -267,7 +274,8 @@ Control ring
 
 The ring is a daisy chain of nodes on ``ring_clk``. The node in ``alic``
 takes one word per cycle from ``ring_in_*`` and drives it, or its
-replacement, on ``ring_out_*`` one cycle later. A slot with
+replacement, on ``ring_out_*`` two cycles later, since both ring ports are
+registered. A slot with
 ``ring_in_valid`` low is empty. The node number ``NODE`` is a parameter of
 ``alic``, 1 by default.
 
@@ -317,7 +325,8 @@ A command is returned with its retry flag set, and has no effect, when:
 * an earlier command has been retried and that first retried command has not
   come round again.
 
-The ring controller sends a retried word again with its retry flag clear. The
+The ring controller sends retried words again, with the retry flag clear and
+in their original order, ahead of any new command for this node. The
 node keeps the first retried word. Until a word equal to it in node, op,
 address and data arrives and is taken, every later command for this node is
 retried too, so accepted commands keep their program order.
@@ -423,7 +432,8 @@ Resets
 ------
 
 Each domain has its own active-low reset, which may be asserted at any
-time and for any length (a single edge of its clock is enough).
+time and for any length. Assertion takes effect at once, without a clock
+edge.
 
 A core reset alone:
 
@@ -445,5 +455,16 @@ A ring reset alone:
   completed, and its response is discarded. The core end of both FIFOs is
   held in reset until the core domain has seen the ring reset end.
 
+A domain leaves reset on the second edge of its own clock after its reset
+input rises, because the reset synchronizers release after two flops. The
+ring node drops every word that arrives before then, and the core readies
+stay low until then.
+
 After either reset ends, the block accepts a transfer on the first cycle in
-which its ready is high, and every port works normally from then on.
+which its ready is high, the ring node takes or passes the word of the first
+slot after its domain has left reset, and every port works normally from
+then on.
+
+In test mode (``test_mode`` high) the reset synchronizers are bypassed, so a
+core reset must then last at least one ``ring_clk`` period for the FIFO ends
+to clear together.

@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan of ``alic`` was reviewed before design work by working concrete
+cases through it, and a second time later against the same plan. The table
+keeps every case that failed, with the fix now in the design and the
+testbench run, assertion or flow run that covers it. IDs O, L and B come from
+the first review (ordinary operation, limits and mode changes, budgets), and
+IDs R2 from the second. The testbench runs are named as in the testbench
+(``workload``, ``stalls``, ``gaps``, ``bursts``, ``reset_core``,
+``reset_ring``, ``ring``, ``errors``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The next group's first beat was accepted only when its frame could
+       start, so each frame took 37 cycles and a symbol of 3,840 subcarriers
+       took 17,760 cycles against 15,360.
+     - Serious
+     - The acceptance window opens in pass 26 of the running frame, and the
+       next group's descriptor and setup reads use passes 27 to 31, so its
+       pass 0 follows pass 31.
+     - ``workload`` (``FIGURE symbol_cycles``, at most 15,360)
+   * - O2
+     - A read in cycle t followed by a stall from t+1 left the consumer to
+       take ``rd_out`` after the kit model had made it unknown, and every lane
+       of the group went wrong.
+     - Serious
+     - Each SRAM wrapper has a capture register that loads in the cycle after
+       every pipeline read, whatever the stall. The next read of an SRAM is
+       issued no earlier than the last use of the previous word.
+     - ``stalls`` against the unstalled run, and gate-level simulation
+   * - O3
+     - With a registered ``fft_ready``, a beat that closed a group early was
+       accepted at once and waited for the running frame, 68 cycles against
+       44.
+     - Serious
+     - ``fft_ready`` is qualified combinationally by group membership (150 ps
+       port to port), and a new symbol's first beat is accepted only when no
+       frame runs.
+     - ``gaps`` (``FIGURE latency_cycles``, at most 44)
+   * - O4
+     - Lanes 0 to 2 arrived and ``fft_valid`` stayed low. The frozen input
+       register kept ``fft_ready`` low, cause 2 dropped, and lane 3 was
+       subtracted before its beat arrived.
+     - Serious
+     - The input register and the FIFO write side stay outside the freeze,
+       and cause 2 holds until the beat is written or its group is closed.
+     - ``stalls`` with long FFT gaps inside groups
+   * - O5
+     - A ring write in an idle kernel cycle mid-frame summed new taps with
+       old ones, and which frame saw it depended on the crossing and on
+       stalls.
+     - Serious
+     - Table writes are executed only while cancellation is disabled and
+       not applied, and are refused with the error flag otherwise.
+     - ``ring`` (write while enabled, then a load while disabled)
+   * - O6
+     - The window read schedule had too few reads, because the first eight
+       points can straddle two words and the shift needs a third word soon
+       after.
+     - Minor
+     - Three words are read before each half and a fourth when the offset
+       needs it.
+     - RTL assertion of one access per SRAM per cycle
+   * - L1
+     - ``eq_ready`` rose while ``stall_q`` was still high, the beat was
+       transferred, and the frozen output register presented it again.
+     - Serious
+     - The output register and its skid buffer advance on ``eq_ready``
+       outside the freeze, and cause 1 comes from the skid fill level.
+     - ``stalls`` with random ``eq_ready``
+   * - L2
+     - Closing a burst's last symbol on the timing word raced the mapper's
+       late points, and a window with idle samples before a burst's first
+       symbol could not be described.
+     - Serious
+     - The word carries A and B present bits. A symbol completes on the next
+       ``map_sos`` presented or on its point 2047, and every burst ends with
+       point 2047.
+     - ``bursts``
+   * - L3
+     - After a core reset alone the block numbered the next symbol 0 while
+       the timing unit called it 3, and cancelled with the wrong pair.
+     - Serious
+     - Numbering restarts at 0 with every core reset and runs modulo 4
+       across bursts. The mapper and the timing unit restart with the reset
+       (see R2-5).
+     - ``reset_core``
+   * - L4
+     - A disable write was retried on a full FIFO, the later kernel writes
+       and the enable write were taken, and the disable was applied last.
+     - Serious
+     - Retry is sticky until the first retried command comes round again.
+     - ``ring`` (FIFO overfilled, final state in program order)
+   * - L5
+     - Synchronously reset readies stayed high for a cycle after ``rst_n``
+       fell, and the ring node could not know that the core was in reset.
+     - Minor
+     - Each reset is brought into each domain by an asynchronously asserting
+       synchronizer, and every ready and the ring accept use the right one.
+     - ``reset_core``, ``reset_ring`` (first-cycle access after each reset)
+   * - L6
+     - Beats 96, 99, 97 put 97 into a slot that was already closed and
+       shifted every later pairing.
+     - Minor
+     - A beat whose index is not above the previous one closes the group
+       and sets ``ORDER``.
+     - ``errors`` (descending and repeated index)
+   * - B1
+     - The sizing rule picked 11 lanes. With a zone change at every
+       descriptor group that takes 15,360 cycles against 11,171, and 6 lanes
+       take 23,040, over the 22,497-cycle symbol.
+     - Serious
+     - The lane count is fixed at 8, the only count from 6 to 12 that
+       divides 16, and the size estimate is corrected from the first
+       synthesis.
+     - ``workload`` (zone change at every descriptor group), lane count and
+       throughput goals
+   * - B2
+     - An ICGx1 driving 32 flops adds about 130 ps, which with the trunk
+       from the southwest corner passes the 350 ps insertion limit.
+     - Minor
+     - An ICGx1 drives at most 16 flops, larger gates are chosen by load,
+       and the clock cells are LVT.
+     - Insertion and skew check on the clock-tree database
+   * - R2-1
+     - With a 25 us downstream and a 21 us upstream period, the buffers held
+       5, 6 and 7 while the mapper waited with 8. The word that would free 5
+       and 6 waited for the mapper's last point of 8, so the block deadlocked.
+     - Serious
+     - The timing unit sends words without waiting for the mapper. A symbol
+       completes on the next ``map_sos`` presented or on its point 2047, the
+       last symbol of every burst ends with point 2047, and bit 13 of the
+       word is reserved.
+     - ``bursts`` (skipped pair)
+   * - R2-2
+     - A kernel read, a ring read in the next cycle and then a stall left
+       the ring's word in the capture register, which then gave the second
+       tap to all eight lanes.
+     - Serious
+     - The pipeline capture register loads only after a pipeline read, and
+       ring reads have their own capture register.
+     - ``ring`` (ring reads during traffic with random stalls)
+   * - R2-3
+     - A word with neither symbol present released every complete buffer,
+       including the next burst's first symbol that the mapper had buffered
+       during an equalizer stall, so the output depended on stalls.
+     - Serious
+     - Numbering runs modulo 4 continuously across bursts. A word with
+       neither symbol carries the next symbol's number, and only symbols
+       from ``base`` to ``n - 1`` are released.
+     - ``bursts`` (mapper ahead of a stalled equalizer across a gap)
+   * - R2-4
+     - A group whose first beat was slot 7 still spent an output cycle on
+       each of slots 0 to 6, and lane 7 left after 47 or 48 cycles.
+     - Serious
+     - The lane result is selected by ``index[2:0]`` of the beat at the FIFO
+       head, so unfilled slots take no output cycle.
+     - ``gaps`` (``FIGURE latency_cycles``)
+   * - R2-5
+     - A core reset emptied the timing-word FIFO while the timing unit kept
+       running, and every later downstream symbol got its successor's word.
+     - Serious
+     - The timing unit and the mapper restart with every core reset, and the
+       first word after it belongs to the first ``fft_sos`` beat accepted
+       after it.
+     - ``reset_core``
+   * - R2-6
+     - A 4 ns core reset cleared the core end of the command FIFO while the
+       ring end kept its write pointer until the next ring edge, so old
+       commands ran again.
+     - Serious
+     - Each FIFO end is held in reset until the other domain's view of every
+       reset has been released, and the ring node retries meanwhile.
+     - ``reset_core`` (4 ns pulse after a ``ring_clk`` edge)
