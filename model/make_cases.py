@@ -1,0 +1,644 @@
+"""Testbench case generator"""
+
+import copy
+import os
+import random
+import sys
+
+from alic_model import (Alic, CONTROL, STATUS, TIMING, DS_COUNT, US_COUNT, OP_READ, OP_WRITE,
+                        OP_RESPONSE, ring_word)
+
+GENERATOR = "model/make_cases.py"
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+BACKGROUND = 1 << 12
+BURST = 1 << 13
+STOP_CLOCK = 1 << 14
+FOREIGN = 1 << 15
+PULSE = 1 << 16
+
+STALL_FFT = 1
+STALL_MAP = 2
+STALL_TIM = 4
+STALL_EQ = 8
+
+FIGURE_LATENCY = 1
+FIGURE_SYMBOL = 2
+
+HEADER = [
+    "fft_count", "map_count", "tim_count", "ring_count", "symbol_count",
+    "fft_split", "map_split", "tim_split", "ring_split", "symbol_split",
+    "stall_mask", "stall_percent", "core_reset_at", "core_reset_cycles",
+    "ring_reset_at", "ring_reset_cycles", "eq_hold_at", "eq_hold_cycles",
+    "background_gap", "figures", "time_limit_us", "stop_clock_cycles",
+]
+
+
+def kernel_address(symbol, zone, tap):
+    return (symbol << 9) | (zone << 4) | tap
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.model = Alic()
+        self.fft = []
+        self.eq = []
+        self.map = []
+        self.tim = []
+        self.ring = []
+        self.needs = []
+        self.executed = 0
+        self.pending_background = []
+        self.header = {key: 0 for key in HEADER}
+        self.header["background_gap"] = 4
+        self.header["time_limit_us"] = 200
+        self.begin_phase()
+
+    # Phase bookkeeping
+    def begin_phase(self):
+        self.phase_tim = len(self.tim)
+        self.phase_map = len(self.map)
+        self.symbol_starts = []
+        self.symbol_ends = []
+        self.symbol_last = []
+        self.base = 0
+        self.phase_symbol = 0
+        self.fed = len(self.map)
+
+    def split(self):
+        self.finish_background()
+        self.header["fft_split"] = len(self.fft)
+        self.header["map_split"] = len(self.map)
+        self.header["tim_split"] = len(self.tim)
+        self.header["ring_split"] = len(self.ring)
+        self.header["symbol_split"] = len(self.needs)
+        self.model.reset_core()
+        self.begin_phase()
+
+    # Values
+    def fft_value(self):
+        if self.random.random() < 0.05:
+            return self.random.choice((0x8000, 0x8001, 0x7FFF, 0x7FFE))
+        return self.random.getrandbits(16)
+
+    def point(self):
+        return self.random.getrandbits(8), self.random.getrandbits(8)
+
+    def half_taps(self):
+        """Taps of 1024 put every odd point on a rounding tie."""
+        taps_a = [(0, 0)] * 16
+        taps_b = [(0, 0)] * 16
+        taps_a[8] = (1024, -1024)
+        taps_b[3] = (-1024, 0)
+        return taps_a, taps_b
+
+    def taps(self, extreme=False):
+        if extreme:
+            return [(self.random.choice((-2048, 2047)), self.random.choice((-2048, 2047))) for _ in range(16)]
+        return [(self.random.randint(-2048, 2047), self.random.randint(-2048, 2047)) for _ in range(16)]
+
+    # Ring commands
+    def command(self, op, address, data=0, slot=None, flags=0):
+        if slot is None:
+            slot = len(self.needs)
+        self.ring.append({"word": ring_word(1, op, address, data), "slot": slot, "flags": flags, "response": None})
+
+    def write(self, address, data, **options):
+        self.command(OP_WRITE, address, data, **options)
+
+    def read(self, address, **options):
+        self.command(OP_READ, address, **options)
+
+    def foreign(self, word, **options):
+        self.ring.append({"word": word, "slot": options.get("slot", len(self.needs)),
+                          "flags": options.get("flags", 0) | FOREIGN, "response": 0})
+
+    def load_zone(self, zone, taps_a, taps_b, **options):
+        for symbol, taps in ((0, taps_a), (1, taps_b)):
+            for tap, (tap_i, tap_q) in enumerate(taps):
+                spare = self.random.getrandbits(8) if self.random.random() < 0.25 else 0
+                data = (spare << 24) | ((tap_i & 0xFFF) << 12) | (tap_q & 0xFFF)
+                self.write(kernel_address(symbol, zone, tap), data, **options)
+
+    def load_descriptor(self, group, offset, enable, zone, **options):
+        spare = 0
+        if self.random.random() < 0.25:
+            spare = self.random.getrandbits(32) & ~0x001F1FFF
+        self.write(0x400 + group, spare | (zone << 16) | (enable << 12) | (offset & 0xFFF), **options)
+
+    def load_band(self, groups, zones, enable_share=0.9, spread=False, **options):
+        groups = list(groups)
+        for number, group in enumerate(groups):
+            target = self.random.randint(-24, 2070)
+            if spread:
+                target = number * 2048 // len(groups) + self.random.randint(-8, 8)
+            offset = max(-2048, min(2047, target - 16 * group))
+            enable = 1 if self.random.random() < enable_share else 0
+            self.load_descriptor(group, offset, enable, zones[group % len(zones)], **options)
+
+    def run_commands(self, slot):
+        while self.executed < len(self.ring) and self.ring[self.executed]["slot"] <= slot:
+            entry = self.ring[self.executed]
+            self.executed += 1
+            if entry["flags"] & FOREIGN:
+                continue
+            if not entry["flags"] & BACKGROUND:
+                self.finish_background()
+            entry["response"] = self.model.ring(entry["word"])
+            if entry["flags"] & BACKGROUND:
+                self.pending_background.append(entry)
+
+    def finish_background(self):
+        # Background commands run at an unknown time, so check that their answer cannot change
+        for entry in self.pending_background:
+            late = copy.deepcopy(self.model).ring(entry["word"])
+            if late != entry["response"]:
+                raise RuntimeError("%s: background command %013x depends on its timing" % (self.name, entry["word"]))
+        self.pending_background = []
+
+    # Upstream symbols
+    def add_upstream(self, symbols, burst_end=True):
+        for position, points in enumerate(symbols):
+            points = list(points)
+            if burst_end and position == len(symbols) - 1 and points[-1][0] != 2047:
+                points.append((2047, 0, 0))
+            self.symbol_starts.append(len(self.map))
+            for number, (index, point_i, point_q) in enumerate(points):
+                self.map.append((1 if number == 0 else 0, index, point_i, point_q))
+            self.symbol_ends.append(len(self.map))
+            self.symbol_last.append(points[-1][0])
+
+    def loose_points(self, points):
+        for index, point_i, point_q in points:
+            self.map.append((0, index, point_i, point_q))
+
+    def band_points(self, first, count):
+        return [(index,) + self.point() for index in range(first, first + count)]
+
+    def sparse_points(self, count, low=0, high=2047):
+        return [(index,) + self.point() for index in sorted(self.random.sample(range(low, high + 1), count))]
+
+    def complete_at(self, symbol):
+        """Map beats that must be accepted before upstream symbol `symbol` counts as complete."""
+        if symbol >= len(self.symbol_starts):
+            raise RuntimeError("%s: upstream symbol %d never sent" % (self.name, symbol))
+        if self.symbol_last[symbol] == 2047:
+            return self.symbol_ends[symbol]
+        if symbol + 1 >= len(self.symbol_starts):
+            raise RuntimeError("%s: upstream symbol %d never completes" % (self.name, symbol))
+        return self.symbol_starts[symbol + 1]
+
+    def feed_map(self, count):
+        while self.fed < count:
+            self.model.map_beat(*self.map[self.fed])
+            self.fed += 1
+        if self.fed < len(self.map):
+            self.model.map_presented(self.map[self.fed][0])
+
+    # Timing words
+    def add_timing(self, windows, upstream_times, released=()):
+        base = 0
+        for window, (start, end) in enumerate(windows):
+            overlapping = [symbol for symbol, (first, last) in enumerate(upstream_times) if first < end and last > start]
+            if len(overlapping) >= 2:
+                present_a, present_b, number = 1, 1, overlapping[0]
+            elif overlapping:
+                symbol = overlapping[0]
+                if start < upstream_times[symbol][0]:
+                    present_a, present_b, number = 0, 1, symbol - 1
+                else:
+                    present_a, present_b, number = 1, 0, symbol
+            else:
+                later = [symbol for symbol, (first, _) in enumerate(upstream_times) if first >= end]
+                present_a, present_b = 0, 0
+                number = later[0] if later else len(upstream_times)
+            first = number + (1 if present_b and not present_a else 0)
+            if window in released:
+                present_a, present_b, number = 1, 1, base - 1
+            elif not 0 <= first - base <= 2:
+                raise RuntimeError("%s: window %d moves base from %d to %d" % (self.name, window, base, first))
+            else:
+                base = first
+            boundary = self.random.getrandbits(11)
+            self.tim.append((present_a << 15) | (present_b << 14) | ((number % 4) << 11) | boundary)
+        for word in self.tim[self.phase_tim:]:
+            self.model.tim_word(word)
+
+    def named(self, word):
+        present_a = (word >> 15) & 1
+        present_b = (word >> 14) & 1
+        first = ((word >> 11) + (1 if present_b and not present_a else 0)) & 3
+        d = (first - self.base) % 4
+        if d == 3:
+            return []
+        self.base += d
+        names = [self.base] if present_a else []
+        if present_b:
+            names.append(self.base + present_a)
+        return names
+
+    # Downstream beats
+    def beat(self, sos, index):
+        value_i = self.fft_value()
+        value_q = self.fft_value()
+        self.fft.append((sos, index, value_i, value_q))
+        self.eq.append(self.model.fft_beat(sos, index, value_i, value_q))
+
+    def loose_beats(self, indices):
+        for index in indices:
+            self.beat(0, index)
+
+    def add_symbol(self, indices, wait=True):
+        symbol = len(self.needs)
+        word = self.tim[self.phase_tim + self.phase_symbol]
+        held = self.base
+        names = self.named(word)
+        self.phase_symbol += 1
+
+        # Gate the start on what three buffers can hold before this word releases any
+        reachable = self.complete_at(held + 2) if held + 2 < len(self.symbol_starts) else len(self.map)
+        need = self.phase_map
+        feed = self.phase_map
+        if names:
+            feed = self.complete_at(names[-1])
+            need = min(feed, reachable)
+        need = max(need, self.needs[-1] if len(self.needs) > self.header["symbol_split"] else 0)
+        self.needs.append(need if wait else self.phase_map)
+
+        self.run_commands(symbol)
+        self.feed_map(max(feed, self.fed))
+        for number, index in enumerate(indices):
+            self.beat(1 if number == 0 else 0, index)
+
+    def symbol_position(self, symbol):
+        starts = [position for position, beat in enumerate(self.fft) if beat[0]]
+        return starts[symbol]
+
+    def finish(self):
+        self.feed_map(len(self.map))
+        self.run_commands(len(self.needs))
+        self.finish_background()
+
+    def final_reads(self, slot=None):
+        for address in (STATUS, CONTROL, TIMING, DS_COUNT, US_COUNT):
+            self.read(address, slot=slot)
+
+    def check_closed(self):
+        """A start held back for a ring command must not leave the previous group open."""
+        starts = [position for position, beat in enumerate(self.fft) if beat[0]] + [len(self.fft)]
+        for entry in self.ring:
+            position = starts[entry["slot"]]
+            if not entry["flags"] & BACKGROUND and position > 0 and self.fft[position - 1][1] & 7 != 7:
+                raise RuntimeError("%s: beat %d before slot %d does not close its group" % (self.name, position - 1, entry["slot"]))
+
+    # Output files
+    def write_files(self):
+        self.check_closed()
+        self.header["fft_count"] = len(self.fft)
+        self.header["map_count"] = len(self.map)
+        self.header["tim_count"] = len(self.tim)
+        self.header["ring_count"] = len(self.ring)
+        self.header["symbol_count"] = len(self.needs)
+        for key in ("fft", "map", "tim", "ring", "symbol"):
+            if not self.header[key + "_split"]:
+                self.header[key + "_split"] = self.header[key + "_count"]
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        title = "// Generated by %s, case %s. Do not edit." % (GENERATOR, self.name)
+
+        def emit(name, lines):
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(title + "\n")
+                for line in lines:
+                    handle.write(line + "\n")
+
+        emit("header.mem", ["%08x // %s" % (self.header[key], key) for key in HEADER])
+        emit("fft.mem", ["%012x" % pack_fft(*beat) for beat in self.fft])
+        emit("eq.mem", ["%012x" % pack_fft(*beat) for beat in self.eq])
+        emit("map.mem", ["%07x" % pack_map(*beat) for beat in self.map])
+        emit("tim.mem", ["%04x" % word for word in self.tim])
+        emit("symbol.mem", ["%06x" % need for need in self.needs])
+        emit("ring_cmd.mem", ["%013x" % entry["word"] for entry in self.ring])
+        emit("ring_rsp.mem", ["%013x" % entry["response"] for entry in self.ring])
+        emit("ring_slot.mem", ["%05x" % (entry["flags"] | entry["slot"]) for entry in self.ring])
+        print("  %-11s %5d fft beats, %5d map beats, %3d timing words, %4d ring words, %3d symbols"
+              % (self.name, len(self.fft), len(self.map), len(self.tim), len(self.ring), len(self.needs)))
+
+
+def pack_fft(sos, index, value_i, value_q):
+    return (sos << 44) | (index << 32) | (value_i << 16) | value_q
+
+
+def pack_map(sos, index, point_i, point_q):
+    return (sos << 27) | (index << 16) | (point_i << 8) | point_q
+
+
+def regular_timeline(symbols, windows, upstream_period=20, window_period=20, lead=7):
+    upstream = [(upstream_period * symbol - lead, upstream_period * (symbol + 1) - lead) for symbol in range(symbols)]
+    return [(window_period * window, window_period * (window + 1)) for window in range(windows)], upstream
+
+
+def sparse_pattern(case, first_group, groups):
+    """Lane groups with gaps, partial groups and lone slot-7 beats."""
+    indices = []
+    group = first_group
+    while len(indices) < 1 or group < first_group + groups:
+        shape = case.random.choice(("full", "full", "head", "tail", "seven", "zero", "random", "skip"))
+        slots = {
+            "full": list(range(8)),
+            "head": list(range(case.random.randint(1, 7))),
+            "tail": list(range(case.random.randint(1, 7), 8)),
+            "seven": [7],
+            "zero": [0],
+            "random": sorted(case.random.sample(range(8), case.random.randint(1, 7))),
+            "skip": [],
+        }[shape]
+        indices.extend(8 * group + slot for slot in slots)
+        group += 1 + (case.random.randint(1, 3) if case.random.random() < 0.3 else 0)
+    return indices
+
+
+# Cases
+def workload():
+    case = Case("workload", 1)
+    zones = [0, 5, 17, 31, 12]
+    for zone in zones[:4]:
+        case.load_zone(zone, case.taps(extreme=zone == 31), case.taps())
+    case.load_zone(12, *case.half_taps())
+    case.load_band(range(8, 248), zones)
+    for address in (kernel_address(0, 5, 0), kernel_address(1, 31, 15), 0x400 + 8, 0x400 + 247):
+        case.read(address)
+    case.read(STATUS)
+    case.write(CONTROL, 1)
+    case.read(CONTROL)
+
+    # Both upstream symbols present in every window, 1,920 points each
+    windows, upstream = regular_timeline(4, 2)
+    case.add_upstream([case.band_points(64, 1920) for _ in upstream])
+    case.add_timing(windows, upstream)
+    for _ in windows:
+        case.add_symbol(range(128, 128 + 3840))
+    case.final_reads()
+    case.finish()
+    case.header["figures"] = FIGURE_LATENCY | FIGURE_SYMBOL
+    return case
+
+
+def gaps():
+    case = Case("gaps", 3)
+    zones = [2, 9, 22]
+    for zone in zones:
+        case.load_zone(zone, case.taps(), case.taps())
+    case.load_band(range(0, 256), zones, enable_share=0.8, spread=True)
+    case.write(CONTROL, 1)
+
+    # Short upstream symbols so that the mapper stays ahead of every frame
+    windows, upstream = regular_timeline(9, 7)
+    case.add_upstream([case.sparse_points(160) for _ in upstream])
+    case.add_timing(windows, upstream)
+    symbols = [
+        sparse_pattern(case, 0, 40),
+        [13] + sparse_pattern(case, 2, 30),
+        [1001],
+        [4 * 8 + 7] + sparse_pattern(case, 5, 30) + [8 * 60 + 3],
+        [8 * 60 + 5, 8 * 60 + 6] + sparse_pattern(case, 61, 40),
+        [8 * 300 + 7, 8 * 301 + 7, 8 * 302 + 7] + sparse_pattern(case, 303, 60),
+        sparse_pattern(case, 450, 50) + [8 * 511 + 7],
+    ]
+    for indices in symbols:
+        case.add_symbol(indices)
+    case.final_reads()
+    case.finish()
+    case.header["figures"] = FIGURE_LATENCY
+    return case
+
+
+def bursts():
+    case = Case("bursts", 4)
+    zones = [3, 16]
+    for zone in zones:
+        case.load_zone(zone, case.taps(), case.taps())
+    case.load_band(range(0, 64), zones, spread=True)
+    case.write(CONTROL, 1)
+
+    # Bursts of 9, 4 and 4 symbols of 21 units under windows of 25
+    starts = [21 * symbol for symbol in range(9)] + [205 + 21 * symbol for symbol in range(4)]
+    starts += [360 + 21 * symbol for symbol in range(4)]
+    upstream = [(start, start + 21) for start in starts]
+    windows = [(25 * window, 25 * (window + 1)) for window in range(17)]
+    symbols = [case.sparse_points(case.random.randint(60, 200)) for _ in upstream]
+    symbols[10] = [(0, 0, 0)]
+    case.add_upstream(symbols[0:9])
+    case.add_upstream(symbols[9:13])
+    case.add_upstream(symbols[13:17])
+    case.add_timing(windows, upstream)
+    for window in windows:
+        first = 8 * case.random.randint(0, 105)
+        case.add_symbol(range(first, first + 8 * case.random.randint(10, 20)))
+    case.final_reads()
+    case.finish()
+    case.header["stall_mask"] = STALL_MAP | STALL_TIM | STALL_EQ
+    case.header["stall_percent"] = 30
+    case.header["eq_hold_at"] = case.symbol_position(11) + 20
+    case.header["eq_hold_cycles"] = 3000
+    return case
+
+
+def reset_core():
+    case = Case("reset_core", 5)
+    zones = [4, 12]
+    for zone in zones:
+        case.load_zone(zone, case.taps(), case.taps())
+    case.load_band(range(0, 48), zones, spread=True)
+    case.write(CONTROL, 1)
+    for tap in range(16):
+        case.read(kernel_address(tap & 1, zones[tap % 2], tap), flags=BACKGROUND)
+
+    # Traffic cut by the core reset in the middle of symbol 1
+    windows, upstream = regular_timeline(5, 3)
+    case.add_upstream([case.sparse_points(300) for _ in upstream])
+    case.add_timing(windows, upstream)
+    for _ in windows:
+        case.add_symbol(range(128, 384))
+    case.header["core_reset_at"] = 256 + 100
+    case.header["core_reset_cycles"] = 100
+    case.split()
+
+    # Restart with loose beats and points, then enable again
+    for tap in range(4):
+        case.read(kernel_address(1, zones[0], tap), slot=0, flags=BACKGROUND)
+    case.loose_beats([130, 133, 135])
+    case.loose_points([(7, 1, 1), (9, 2, 2)])
+    case.read(CONTROL)
+    case.read(STATUS)
+    case.read(DS_COUNT)
+    case.write(CONTROL, 1)
+    # Symbol 0 is released by the first word while its points still arrive
+    windows, upstream = regular_timeline(6, 3, lead=27)
+    case.add_upstream([case.sparse_points(600 if symbol == 0 else 300) for symbol in range(len(upstream))])
+    case.add_timing(windows, upstream)
+    for window in range(len(windows)):
+        case.add_symbol(range(64, 320), wait=window > 0)
+    case.final_reads()
+    case.finish()
+
+    # Reads in flight across a short core reset
+    end = len(case.needs)
+    for tap in range(12):
+        flags = BURST | (PULSE if tap == 2 else 0)
+        case.read(kernel_address(0, zones[1], tap), slot=end, flags=flags)
+    case.run_commands(end)
+    case.model.reset_core()
+    case.final_reads(slot=end)
+    case.run_commands(end)
+    return case
+
+
+def reset_ring():
+    case = Case("reset_ring", 6)
+    zones = [6, 27]
+    for zone in zones:
+        case.load_zone(zone, case.taps(), case.taps())
+    case.load_band(range(0, 64), zones)
+    case.write(CONTROL, 1)
+    for number in range(120):
+        address = case.random.choice((kernel_address(number & 1, case.random.choice(zones), number % 16),
+                                      0x400 + case.random.randint(0, 63)))
+        case.read(address, slot=0, flags=BACKGROUND)
+
+    windows, upstream = regular_timeline(6, 4)
+    case.add_upstream([case.sparse_points(400) for _ in upstream])
+    case.add_timing(windows, upstream)
+    for _ in windows:
+        case.add_symbol(range(200, 520))
+    case.final_reads()
+    case.finish()
+    case.header["ring_reset_at"] = 320 + 150
+    case.header["ring_reset_cycles"] = 3
+    case.header["background_gap"] = 5
+    return case
+
+
+def ring():
+    case = Case("ring", 7)
+
+    # Load while disabled, with words for other nodes in between
+    case.foreign(ring_word(2, OP_WRITE, 0x800, 1))
+    case.foreign(ring_word(1, OP_RESPONSE, 0x801, 0x55))
+    case.foreign(ring_word(1, 0, 0x800, 1))
+    case.foreign(ring_word(0, OP_READ, 0x123, 0))
+    case.foreign(ring_word(15, OP_WRITE, 0x000, 0xFFFFFFFF))
+    zones = [1, 30]
+    taps = {}
+    for zone in zones:
+        taps[zone] = (case.taps(), case.taps())
+        case.load_zone(zone, *taps[zone])
+    case.load_band(range(0, 64), zones)
+    for tap in range(32):
+        case.read(kernel_address(tap >> 4, zones[tap & 1], tap & 15))
+    for group in range(0, 64, 7):
+        case.read(0x400 + group)
+
+    # Overfill the command FIFO while the core clock is stopped
+    burst = []
+    for value in (0x11, 0x22, 0x33):
+        burst.append((OP_WRITE, 0x400 + 5, (zones[0] << 16) | (1 << 12) | value))
+    burst.append((OP_WRITE, kernel_address(0, zones[0], 8), 0x00000001))
+    burst.append((OP_WRITE, kernel_address(0, zones[0], 8), (taps[zones[0]][0][8][0] & 0xFFF) << 12 | 0x7FF))
+    burst.append((OP_WRITE, 0x400 + 6, (zones[1] << 16) | (1 << 12) | 0xFF0))
+    burst += [(OP_READ, 0x400 + 5, 0), (OP_READ, kernel_address(0, zones[0], 8), 0)]
+    burst.append((OP_WRITE, STATUS, 0xF))
+    burst.append((OP_WRITE, CONTROL, 1))
+    burst += [(OP_WRITE, 0x400 + 7, 0x1234), (OP_READ, 0x400 + 7, 0), (OP_READ, CONTROL, 0)]
+    burst += [(OP_READ, kernel_address(1, zones[1], tap), 0) for tap in range(5)]
+    for number, (op, address, data) in enumerate(burst):
+        case.command(op, address, data, flags=BURST | (STOP_CLOCK if number == 0 else 0))
+        if number == 9:
+            case.foreign(ring_word(3, OP_READ, 0x801, 0), flags=BURST)
+    case.header["stop_clock_cycles"] = 16
+
+    # Reads and refused writes during traffic
+    for number in range(60):
+        case.read(kernel_address(number & 1, zones[(number >> 1) & 1], number % 16), slot=0, flags=BACKGROUND)
+        if number % 15 == 3:
+            case.write(kernel_address(0, zones[0], number % 16), 0x00FFFFFF, slot=0, flags=BACKGROUND)
+            case.write(0x400 + number, 0, slot=0, flags=BACKGROUND)
+            case.read(0x7FF, slot=0, flags=BACKGROUND)
+            case.write(DS_COUNT, 3, slot=0, flags=BACKGROUND)
+            case.foreign(ring_word(4, OP_WRITE, 0x400, number), slot=0, flags=BACKGROUND)
+
+    windows, upstream = regular_timeline(5, 3)
+    case.add_upstream([case.sparse_points(500) for _ in upstream])
+    case.add_timing(windows, upstream)
+    for symbol in range(3):
+        if symbol == 2:
+            case.write(CONTROL, 0)
+            case.write(0x400 + 9, 0x0100)
+            case.read(STATUS)
+        case.add_symbol(range(0, 384))
+
+    # Tables are writable once the request and APPLIED are both clear
+    case.write(0x400 + 9, 0x0100)
+    case.read(0x400 + 9)
+    case.write(0x900, 1)
+    case.write(0x500, 1)
+    case.final_reads()
+    case.finish()
+    case.header["stall_mask"] = STALL_FFT | STALL_MAP | STALL_TIM | STALL_EQ
+    case.header["stall_percent"] = 25
+    return case
+
+
+def errors():
+    case = Case("errors", 8)
+    zones = [7, 19, 20]
+    for zone in zones[:2]:
+        case.load_zone(zone, case.taps(), case.taps())
+    case.load_zone(20, *case.half_taps())
+    case.load_band(range(0, 40), zones, spread=True)
+    case.write(CONTROL, 1)
+
+    # Loose beats and points before the first start of symbol
+    case.loose_beats([200, 201, 207])
+    case.loose_points([(3, 1, 1), (2, 2, 2)])
+    windows, upstream = regular_timeline(6, 4)
+    symbols = [case.sparse_points(200) for _ in upstream]
+    repeated = symbols[0][50]
+    symbols[0] = symbols[0][:51] + [repeated, (repeated[0] - 1,) + case.point()] + symbols[0][51:]
+    case.add_upstream(symbols)
+    case.add_timing(windows, upstream, released=(2,))
+
+    # Descending and repeated downstream index
+    case.add_symbol(list(range(0, 52)) + [49] + list(range(52, 61)) + [60] + list(range(61, 128)))
+    case.read(STATUS)
+    case.write(STATUS, 0xB)
+    case.read(STATUS)
+    case.add_symbol(range(128, 256))
+    case.add_symbol(range(0, 256))
+    case.read(STATUS)
+    case.read(TIMING)
+    case.write(STATUS, 0x4)
+    case.read(STATUS)
+    case.add_symbol(range(256, 512))
+    case.read(0x805)
+    case.write(0x802, 1)
+    case.write(0xFFF, 1)
+    case.write(0x400 + 3, 0)
+    case.final_reads()
+    case.finish()
+    return case
+
+
+def main():
+    print("writing cases to tests/cases")
+    cases = [workload(), gaps(), bursts(), reset_core(), reset_ring(), ring(), errors()]
+    for case in cases:
+        case.write_files()
+    print("%d cases written" % len(cases))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
