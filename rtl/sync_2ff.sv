@@ -1,0 +1,19 @@
+// Two-flop synchronizer
+
+module sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clock,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  // Keep the stages free of reset and logic so that the first stage feeds only the second.
+  always_ff @(posedge clock) begin
+    first_stage <= data_in;
+    data_out <= first_stage;
+  end
+
+endmodule
