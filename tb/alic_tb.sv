@@ -1,0 +1,1050 @@
+// Istres-ALIC testbench
+
+module alic_tb #(
+  parameter int RING_LATENCY = 2
+);
+
+  localparam int FFT_SIZE = 16384;
+  localparam int MAP_SIZE = 16384;
+  localparam int TIM_SIZE = 256;
+  localparam int RING_SIZE = 2048;
+  localparam int SYMBOL_SIZE = 256;
+  localparam int HEADER_SIZE = 32;
+  localparam int DETAIL_LIMIT = 12;
+  localparam int COMMAND_LIMIT = 4;
+
+  // Ring cycles after a reset or a clock stop in which the node may still retry
+  localparam int RETRY_SETTLE = 12;
+  localparam int LANES = 8;
+
+  // Ring cycles before a word is back at the controller, for the other nodes
+  localparam int ROUND_TRIP = 6;
+
+  // Cycles between a symbol becoming complete and its first frame, for zero fill
+  localparam int BUFFER_MARGIN = 260;
+
+  // Header fields
+  localparam int FFT_COUNT = 0;
+  localparam int MAP_COUNT = 1;
+  localparam int TIM_COUNT = 2;
+  localparam int RING_COUNT = 3;
+  localparam int SYMBOL_COUNT = 4;
+  localparam int FFT_SPLIT = 5;
+  localparam int MAP_SPLIT = 6;
+  localparam int TIM_SPLIT = 7;
+  localparam int RING_SPLIT = 8;
+  localparam int SYMBOL_SPLIT = 9;
+  localparam int STALL_MASK = 10;
+  localparam int STALL_PERCENT = 11;
+  localparam int CORE_RESET_AT = 12;
+  localparam int CORE_RESET_CYCLES = 13;
+  localparam int RING_RESET_AT = 14;
+  localparam int RING_RESET_CYCLES = 15;
+  localparam int EQ_HOLD_AT = 16;
+  localparam int EQ_HOLD_CYCLES = 17;
+  localparam int BACKGROUND_GAP = 18;
+  localparam int FIGURES = 19;
+  localparam int TIME_LIMIT_US = 20;
+  localparam int STOP_CLOCK_CYCLES = 21;
+
+  // Ring entry flags
+  localparam int BACKGROUND = 12;
+  localparam int BURST = 13;
+  localparam int STOP_CLOCK = 14;
+  localparam int FOREIGN = 15;
+  localparam int PULSE = 16;
+
+  // Random streams
+  localparam int STREAM_FFT = 0;
+  localparam int STREAM_MAP = 1;
+  localparam int STREAM_TIM = 2;
+  localparam int STREAM_EQ = 3;
+  localparam int STREAM_RING = 4;
+
+  localparam logic [51:0] RETRY_BIT = 52'h1 << 47;
+  localparam int NOTHING = -1;
+  localparam int FILLER = -2;
+
+  typedef enum int {UNSENT, INFLIGHT, RETRIED, TAKEN, ANSWERED, LOST, PASSED, SKIPPED} entry_state_t;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic fft_valid;
+  logic fft_ready;
+  logic [15:0] fft_i;
+  logic [15:0] fft_q;
+  logic [11:0] fft_index;
+  logic fft_sos;
+  logic eq_valid;
+  logic eq_ready;
+  logic [15:0] eq_i;
+  logic [15:0] eq_q;
+  logic [11:0] eq_index;
+  logic eq_sos;
+  logic map_valid;
+  logic map_ready;
+  logic [7:0] map_i;
+  logic [7:0] map_q;
+  logic [10:0] map_index;
+  logic map_sos;
+  logic tim_valid;
+  logic tim_ready;
+  logic [15:0] tim_word;
+  logic ring_in_valid;
+  logic [51:0] ring_in_data;
+  logic ring_out_valid;
+  logic [51:0] ring_out_data;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  alic dut (
+    .clk,
+    .rst_n,
+    .ring_clk,
+    .ring_rst_n,
+    .fft_valid,
+    .fft_ready,
+    .fft_i,
+    .fft_q,
+    .fft_index,
+    .fft_sos,
+    .eq_valid,
+    .eq_ready,
+    .eq_i,
+    .eq_q,
+    .eq_index,
+    .eq_sos,
+    .map_valid,
+    .map_ready,
+    .map_i,
+    .map_q,
+    .map_index,
+    .map_sos,
+    .tim_valid,
+    .tim_ready,
+    .tim_word,
+    .ring_in_valid,
+    .ring_in_data,
+    .ring_out_valid,
+    .ring_out_data,
+    .scan_en,
+    .test_mode,
+    .scan_in,
+    .scan_out
+  );
+
+  // Case data
+  logic [31:0] header [0:HEADER_SIZE-1];
+  logic [44:0] fft_mem [0:FFT_SIZE-1];
+  logic [44:0] eq_mem [0:FFT_SIZE-1];
+  logic [27:0] map_mem [0:MAP_SIZE-1];
+  logic [15:0] tim_mem [0:TIM_SIZE-1];
+  logic [23:0] need_mem [0:SYMBOL_SIZE-1];
+  logic [51:0] command_mem [0:RING_SIZE-1];
+  logic [51:0] response_mem [0:RING_SIZE-1];
+  logic [19:0] slot_mem [0:RING_SIZE-1];
+
+  int sos_position [0:SYMBOL_SIZE];
+  int sync_last [0:SYMBOL_SIZE];
+
+  // Run settings
+  string test_name;
+  string case_name;
+  int seed;
+  real period_ns;
+  real clock_high_ns;
+  real clock_low_ns;
+  int fft_count;
+  int map_count;
+  int tim_count;
+  int ring_count;
+  int symbol_count;
+  int stall_mask;
+  int stall_percent;
+  int figures;
+  logic [31:0] random_state [0:4];
+  int long_stall [0:4];
+  bit bypass_resets;
+
+  // Run state
+  bit running;
+  bit clock_enable;
+  bit core_reset_active;
+  bit ring_reset_active;
+  int errors;
+  longint cycle;
+  longint ring_cycle;
+  realtime last_progress;
+
+  int fft_next;
+  int fft_end;
+  int fft_shown;
+  int map_next;
+  int map_end;
+  int map_floor;
+  int map_shown;
+  int tim_next;
+  int tim_end;
+  int tim_shown;
+  int eq_next;
+  int symbols_started;
+  longint accept_cycle [0:FFT_SIZE-1];
+  longint map_cycle [0:MAP_SIZE-1];
+  longint symbol_first [0:SYMBOL_SIZE-1];
+  longint symbol_last [0:SYMBOL_SIZE-1];
+  int symbol_beats [0:SYMBOL_SIZE-1];
+  int latency_max;
+  longint eq_hold_until;
+  bit eq_hold_done;
+  bit first_access_pending [0:2];
+
+  entry_state_t entry_state [0:RING_SIZE-1];
+  bit lost_allowed [0:RING_SIZE-1];
+  int retry_queue [$];
+  longint retry_due [$];
+  longint resend_hold;
+  longint retry_settle;
+  int program_next;
+  int program_end;
+  int done_prefix;
+  longint background_next;
+  longint lost_deadline;
+  longint clock_restart;
+  int answered;
+  int retried;
+  int passed;
+  int lost;
+  int sent_entry;
+  bit sampled_valid;
+  logic [51:0] sampled_word;
+  int sampled_entry;
+  bit sampled_in_reset;
+  bit slot_valid [0:RING_LATENCY-1];
+  logic [51:0] slot_word [0:RING_LATENCY-1];
+  int slot_entry [0:RING_LATENCY-1];
+  bit slot_in_reset [0:RING_LATENCY-1];
+  int filler_count;
+  logic [51:0] filler_word;
+
+  // Reporting
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= DETAIL_LIMIT) begin
+      $display("BENCH FAIL: %s (cycle %0d, ring cycle %0d, %0.3f ns)", message, cycle, ring_cycle, $realtime);
+    end
+  endtask
+
+  function automatic string beat_text(input logic [44:0] beat);
+    return $sformatf("sos %0d index %0d i %0d q %0d", beat[44], beat[43:32], $signed(beat[31:16]), $signed(beat[15:0]));
+  endfunction
+
+  // Random stalls
+  function automatic logic [31:0] next_random(input int stream);
+    logic [31:0] value;
+    value = random_state[stream];
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    random_state[stream] = value;
+    return value;
+  endfunction
+
+  // Add an occasional long stall, so that a group waits for a missing beat
+  function automatic bit stalled(input int stream);
+    logic [31:0] value;
+    if (!stall_mask[stream]) begin
+      return 0;
+    end
+    if (long_stall[stream] > 0) begin
+      long_stall[stream]--;
+      return 1;
+    end
+    value = next_random(stream);
+    if (value[31:26] == 6'd0) begin
+      long_stall[stream] = 10 + int'(value[6:0]);
+      return 1;
+    end
+    return (value % 100) < stall_percent;
+  endfunction
+
+  // Clocks
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #(clock_low_ns);
+      if (clock_enable) begin
+        clk = 1'b1;
+      end
+      #(clock_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    forever begin
+      #5.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Load the case
+  task automatic load_case();
+    int position;
+    for (int index = 0; index < HEADER_SIZE; index++) begin
+      header[index] = 32'h0;
+    end
+    $readmemh({"tests/cases/", case_name, "/header.mem"}, header);
+    fft_count = header[FFT_COUNT];
+    map_count = header[MAP_COUNT];
+    tim_count = header[TIM_COUNT];
+    ring_count = header[RING_COUNT];
+    symbol_count = header[SYMBOL_COUNT];
+    if (fft_count == 0 || fft_count > FFT_SIZE || map_count > MAP_SIZE || tim_count > TIM_SIZE
+        || ring_count > RING_SIZE || symbol_count >= SYMBOL_SIZE) begin
+      fail($sformatf("case %s missing or too large", case_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $readmemh({"tests/cases/", case_name, "/fft.mem"}, fft_mem, 0, fft_count - 1);
+    $readmemh({"tests/cases/", case_name, "/eq.mem"}, eq_mem, 0, fft_count - 1);
+    $readmemh({"tests/cases/", case_name, "/map.mem"}, map_mem, 0, map_count - 1);
+    $readmemh({"tests/cases/", case_name, "/tim.mem"}, tim_mem, 0, tim_count - 1);
+    $readmemh({"tests/cases/", case_name, "/symbol.mem"}, need_mem, 0, symbol_count - 1);
+    $readmemh({"tests/cases/", case_name, "/ring_cmd.mem"}, command_mem, 0, ring_count - 1);
+    $readmemh({"tests/cases/", case_name, "/ring_rsp.mem"}, response_mem, 0, ring_count - 1);
+    $readmemh({"tests/cases/", case_name, "/ring_slot.mem"}, slot_mem, 0, ring_count - 1);
+
+    // Find symbol starts and the last command that each start waits for
+    position = 0;
+    for (int index = 0; index < fft_count; index++) begin
+      if (fft_mem[index][44]) begin
+        sos_position[position] = index;
+        position++;
+      end
+    end
+    sos_position[symbol_count] = fft_count;
+    if (position != symbol_count) begin
+      fail($sformatf("case %s has %0d symbol starts, header says %0d", case_name, position, symbol_count));
+    end
+    for (int symbol = 0; symbol <= symbol_count; symbol++) begin
+      sync_last[symbol] = -1;
+      for (int entry = 0; entry < ring_count; entry++) begin
+        if (!slot_mem[entry][BACKGROUND] && slot_mem[entry][11:0] <= symbol) begin
+          sync_last[symbol] = entry;
+        end
+      end
+    end
+  endtask
+
+  // Symbol start gating
+  function automatic bit symbol_may_start(input int symbol);
+    int need;
+    if (done_prefix <= sync_last[symbol]) begin
+      return 0;
+    end
+    need = need_mem[symbol];
+    if (need <= map_floor) begin
+      return 1;
+    end
+    return map_next >= need && cycle >= map_cycle[need - 1] + BUFFER_MARGIN;
+  endfunction
+
+  // Core port sampling
+  task automatic accept_fft();
+    logic [44:0] beat;
+    beat = fft_mem[fft_next];
+    accept_cycle[fft_next] = cycle;
+    if (beat[44]) begin
+      symbol_first[symbols_started] = cycle;
+      symbol_beats[symbols_started] = 0;
+      symbols_started++;
+      $display("[%0d] symbol %0d started at beat %0d, %0d eq beats checked, %0d ring responses",
+               cycle, symbols_started - 1, fft_next, eq_next, answered);
+    end
+    if (symbols_started > 0) begin
+      symbol_last[symbols_started - 1] = cycle;
+      symbol_beats[symbols_started - 1]++;
+    end
+    fft_next++;
+    last_progress = $realtime;
+  endtask
+
+  task automatic check_eq();
+    logic [44:0] seen;
+    logic [44:0] expected;
+    longint latency;
+    seen = {eq_sos, eq_index, eq_i, eq_q};
+    if (eq_next >= fft_next) begin
+      fail($sformatf("eq beat %s before its input was accepted", beat_text(seen)));
+      return;
+    end
+    expected = eq_mem[eq_next];
+    if (seen !== expected) begin
+      fail($sformatf("eq beat %0d: expected %s, seen %s", eq_next, beat_text(expected), beat_text(seen)));
+    end
+    latency = cycle - accept_cycle[eq_next];
+    if (latency > latency_max) begin
+      latency_max = int'(latency);
+    end
+    eq_next++;
+    last_progress = $realtime;
+  endtask
+
+  task automatic note_first_access(input int port, input bit valid, input bit ready, input string name);
+    if (first_access_pending[port] && ready) begin
+      first_access_pending[port] = 0;
+      if (valid) begin
+        $display("[%0d] %s taken in the first cycle of ready after the core reset", cycle, name);
+      end else begin
+        fail($sformatf("%s had nothing presented when ready first rose after the core reset", name));
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (core_reset_active) begin
+      if (fft_ready || map_ready || tim_ready) begin
+        fail($sformatf("ready high in core reset (fft %0d map %0d tim %0d)", fft_ready, map_ready, tim_ready));
+      end
+      if (eq_valid) begin
+        fail("eq_valid high in core reset");
+      end
+    end
+    if (running && rst_n) begin
+      note_first_access(0, fft_valid, fft_ready, "fft beat");
+      note_first_access(1, map_valid, map_ready, "map point");
+      note_first_access(2, tim_valid, tim_ready, "timing word");
+      if (fft_valid && fft_ready) begin
+        accept_fft();
+      end
+      if (map_valid && map_ready) begin
+        map_cycle[map_next] = cycle;
+        map_next++;
+        last_progress = $realtime;
+      end
+      if (tim_valid && tim_ready) begin
+        tim_next++;
+        last_progress = $realtime;
+      end
+      if (eq_valid && eq_ready) begin
+        check_eq();
+      end
+    end
+  end
+
+  // Core port driving
+  task automatic drive_fft();
+    logic [44:0] beat;
+    if (fft_valid && fft_shown == fft_next) begin
+      return;
+    end
+    fft_valid = 1'b0;
+    if (fft_next >= fft_end) begin
+      return;
+    end
+    beat = fft_mem[fft_next];
+    if (beat[44] && !symbol_may_start(symbols_started)) begin
+      return;
+    end
+    if (stalled(STREAM_FFT)) begin
+      return;
+    end
+    {fft_sos, fft_index, fft_i, fft_q} = beat;
+    fft_valid = 1'b1;
+    fft_shown = fft_next;
+  endtask
+
+  task automatic drive_map();
+    if (map_valid && map_shown == map_next) begin
+      return;
+    end
+    map_valid = 1'b0;
+    if (map_next >= map_end || stalled(STREAM_MAP)) begin
+      return;
+    end
+    {map_sos, map_index, map_i, map_q} = map_mem[map_next];
+    map_valid = 1'b1;
+    map_shown = map_next;
+  endtask
+
+  task automatic drive_tim();
+    if (tim_valid && tim_shown == tim_next) begin
+      return;
+    end
+    tim_valid = 1'b0;
+    if (tim_next >= tim_end || stalled(STREAM_TIM)) begin
+      return;
+    end
+    tim_word = tim_mem[tim_next];
+    tim_valid = 1'b1;
+    tim_shown = tim_next;
+  endtask
+
+  task automatic drive_eq();
+    if (!eq_hold_done && header[EQ_HOLD_CYCLES] != 0 && eq_next >= header[EQ_HOLD_AT]) begin
+      eq_hold_done = 1;
+      eq_hold_until = cycle + header[EQ_HOLD_CYCLES];
+      $display("[%0d] equalizer stalled for %0d cycles", cycle, header[EQ_HOLD_CYCLES]);
+    end
+    eq_ready = (cycle >= eq_hold_until) && !stalled(STREAM_EQ);
+  endtask
+
+  always @(negedge clk) begin
+    if (running) begin
+      drive_fft();
+      drive_map();
+      drive_tim();
+      drive_eq();
+    end
+  end
+
+  // Ring bookkeeping
+  function automatic bit entry_final(input int entry);
+    return entry_state[entry] inside {ANSWERED, LOST, PASSED, SKIPPED};
+  endfunction
+
+  function automatic int outstanding();
+    int count;
+    count = 0;
+    for (int entry = done_prefix; entry < program_next; entry++) begin
+      if (!slot_mem[entry][FOREIGN] && entry_state[entry] inside {INFLIGHT, RETRIED, TAKEN}) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic advance_prefix();
+    while (done_prefix < ring_count && entry_final(done_prefix)) begin
+      done_prefix++;
+    end
+  endtask
+
+  task automatic take_command(input int entry);
+    for (int earlier = done_prefix; earlier < entry; earlier++) begin
+      if (!slot_mem[earlier][FOREIGN] && entry_state[earlier] inside {RETRIED, INFLIGHT}) begin
+        fail($sformatf("ring command %0d taken while earlier command %0d waits for its retry", entry, earlier));
+        break;
+      end
+    end
+    entry_state[entry] = TAKEN;
+  endtask
+
+  task automatic match_response(input logic [51:0] word);
+    int found;
+    if (word[51:48] != 4'd1 || word[47] || word[45:44] != 2'd3) begin
+      fail($sformatf("unexpected ring word %013h", word));
+      return;
+    end
+
+    // Find the oldest waiting command with this response
+    found = NOTHING;
+    for (int entry = done_prefix; entry < program_next; entry++) begin
+      if (entry_state[entry] == TAKEN && word == response_mem[entry]) begin
+        found = entry;
+        break;
+      end
+    end
+    for (int entry = done_prefix; entry < program_next; entry++) begin
+      if (entry_state[entry] != TAKEN || (found != NOTHING && entry >= found)) begin
+        continue;
+      end
+      if (found == NOTHING) begin
+        fail($sformatf("ring command %0d (%013h): expected response %013h, seen %013h",
+                       entry, command_mem[entry], response_mem[entry], word));
+        entry_state[entry] = ANSWERED;
+        return;
+      end
+      if (!lost_allowed[entry]) begin
+        fail($sformatf("ring command %0d (%013h) got no response", entry, command_mem[entry]));
+      end
+      entry_state[entry] = LOST;
+      lost++;
+    end
+    if (found == NOTHING) begin
+      fail($sformatf("ring response %013h with no command waiting for it", word));
+      return;
+    end
+    entry_state[found] = ANSWERED;
+    answered++;
+    last_progress = $realtime;
+  endtask
+
+  // Retries are legal only with a full FIFO, a reset or an earlier retry
+  function automatic bit retry_expected(input int entry);
+    if (slot_mem[entry][BURST] || !clock_enable || core_reset_active || ring_cycle < retry_settle) begin
+      return 1;
+    end
+    if (retry_queue.size() > 0 || ring_cycle < resend_hold + RING_LATENCY) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic classify_slot();
+    bit out_valid;
+    logic [51:0] out_word;
+    out_valid = ring_out_valid;
+    out_word = ring_out_data;
+    if (sampled_valid && (sampled_entry == FILLER || slot_mem[sampled_entry][FOREIGN])) begin
+      if (!out_valid || out_word !== sampled_word) begin
+        fail($sformatf("ring word %013h for another node came out as %0d/%013h", sampled_word, out_valid, out_word));
+      end else begin
+        passed++;
+        last_progress = $realtime;
+      end
+      if (sampled_entry != FILLER) begin
+        entry_state[sampled_entry] = PASSED;
+      end
+    end else if (sampled_valid) begin
+      if (out_valid && out_word === (sampled_word | RETRY_BIT)) begin
+        if (!retry_expected(sampled_entry)) begin
+          fail($sformatf("ring command %0d retried with at most %0d commands outstanding and no reset or retry pending",
+                         sampled_entry, COMMAND_LIMIT));
+        end
+        entry_state[sampled_entry] = RETRIED;
+        retry_queue.push_back(sampled_entry);
+        retry_due.push_back(ring_cycle + ROUND_TRIP - 1);
+        retried++;
+      end else begin
+        if (sampled_in_reset) begin
+          fail($sformatf("ring command %0d taken while the core is in reset", sampled_entry));
+        end
+        take_command(sampled_entry);
+        if (out_valid) begin
+          match_response(out_word);
+        end
+      end
+    end else if (out_valid) begin
+      match_response(out_word);
+    end
+    advance_prefix();
+  endtask
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    if (running) begin
+      if (!ring_rst_n) begin
+        if (ring_out_valid) begin
+          fail("ring_out_valid high in ring reset");
+        end
+        for (int stage = 0; stage < RING_LATENCY; stage++) begin
+          slot_valid[stage] = 0;
+        end
+      end else begin
+
+        // Follow each slot from ring_in to ring_out
+        sampled_valid = slot_valid[RING_LATENCY - 1];
+        sampled_word = slot_word[RING_LATENCY - 1];
+        sampled_entry = slot_entry[RING_LATENCY - 1];
+        sampled_in_reset = slot_in_reset[RING_LATENCY - 1];
+        classify_slot();
+        for (int stage = RING_LATENCY - 1; stage > 0; stage--) begin
+          slot_valid[stage] = slot_valid[stage - 1];
+          slot_word[stage] = slot_word[stage - 1];
+          slot_entry[stage] = slot_entry[stage - 1];
+          slot_in_reset[stage] = slot_in_reset[stage - 1];
+        end
+        slot_valid[0] = ring_in_valid;
+        slot_word[0] = ring_in_data;
+        slot_entry[0] = sent_entry;
+        slot_in_reset[0] = !rst_n;
+      end
+
+      // Old responses are discarded once the ring side has seen the core reset
+      if (ring_cycle == lost_deadline) begin
+        for (int entry = done_prefix; entry < program_next; entry++) begin
+          if (entry_state[entry] == TAKEN && lost_allowed[entry]) begin
+            entry_state[entry] = LOST;
+            lost++;
+          end
+        end
+        advance_prefix();
+      end
+
+      if (!clock_enable && ring_cycle >= clock_restart) begin
+        clock_enable = 1;
+        retry_settle = ring_cycle + RETRY_SETTLE;
+        $display("[ring %0d] core clock restarted, %0d retries so far", ring_cycle, retried);
+      end
+    end
+  end
+
+  // Ring command eligibility
+  function automatic bit entry_ready(input int entry);
+    logic [19:0] slot;
+    int symbol;
+    slot = slot_mem[entry];
+    symbol = slot[11:0];
+    if (!slot[FOREIGN] && !slot[BURST] && outstanding() >= COMMAND_LIMIT) begin
+      return 0;
+    end
+    if (slot[STOP_CLOCK] && outstanding() > 0) begin
+      return 0;
+    end
+    if (slot[BACKGROUND]) begin
+      return symbols_started >= symbol && ring_cycle >= background_next;
+    end
+    if (symbol > symbol_count) begin
+      return 0;
+    end
+    if (fft_next != sos_position[symbol] || eq_next < sos_position[symbol]) begin
+      return 0;
+    end
+    if (symbol == symbol_count && (map_next != map_count || tim_next != tim_count)) begin
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic send_word(input int entry, input logic [51:0] word);
+    ring_in_valid = 1'b1;
+    ring_in_data = word;
+    sent_entry = entry;
+  endtask
+
+  // Hold the pulse across two ring edges in test mode, because the bypassed reset then reaches
+  // synchronous-reset registers without a synchronizer to stretch it
+  task automatic start_pulse();
+    real length_ns;
+    length_ns = bypass_resets ? 25.0 : 4.0;
+    fork
+      begin
+        @(posedge ring_clk);
+        #0.5;
+        $display("[ring %0d] %0.1f ns core reset pulse with %0d commands outstanding", ring_cycle, length_ns, outstanding());
+        core_reset_begin();
+        #(length_ns);
+        rst_n = 1'b1;
+        core_reset_active = 0;
+        retry_settle = ring_cycle + RETRY_SETTLE;
+      end
+    join_none
+  endtask
+
+  always @(negedge ring_clk) begin
+    int entry;
+    ring_in_valid = 1'b0;
+    sent_entry = NOTHING;
+    if (running && ring_rst_n && !ring_reset_active) begin
+
+      // Resend retried words first, and hold new commands until every resent word is known to be
+      // taken. The node stops retrying once the first retried word is taken, so a new command
+      // could overtake the other retried words.
+      if (!rst_n && (ring_cycle % 3) == 0) begin
+        filler_count++;
+        filler_word = {4'd2, 2'b00, 2'd1, 12'(filler_count), next_random(STREAM_RING)};
+        send_word(FILLER, filler_word);
+      end else if (retry_queue.size() > 0 && retry_due[0] <= ring_cycle) begin
+        entry = retry_queue.pop_front();
+        void'(retry_due.pop_front());
+        resend_hold = ring_cycle + ROUND_TRIP;
+        entry_state[entry] = INFLIGHT;
+        lost_allowed[entry] = 0;
+        send_word(entry, command_mem[entry]);
+      end else if (ring_cycle >= resend_hold && program_next < program_end && entry_ready(program_next)) begin
+        entry = program_next;
+        program_next++;
+        entry_state[entry] = INFLIGHT;
+        send_word(entry, command_mem[entry]);
+        if (slot_mem[entry][BACKGROUND]) begin
+          background_next = ring_cycle + header[BACKGROUND_GAP];
+        end
+        if (slot_mem[entry][STOP_CLOCK]) begin
+          clock_enable = 0;
+          clock_restart = ring_cycle + header[STOP_CLOCK_CYCLES];
+          $display("[ring %0d] core clock stopped to fill the command FIFO", ring_cycle);
+        end
+        if (slot_mem[entry][PULSE]) begin
+          start_pulse();
+        end
+      end
+    end
+  end
+
+  // Resets in mid-traffic
+  task automatic core_reset_begin();
+    rst_n = 1'b0;
+    core_reset_active = 1;
+    for (int entry = done_prefix; entry < program_next; entry++) begin
+      if (entry_state[entry] inside {INFLIGHT, TAKEN}) begin
+        lost_allowed[entry] = 1;
+      end
+    end
+    lost_deadline = ring_cycle + 4;
+  endtask
+
+  initial begin
+    wait (running);
+    if (header[CORE_RESET_CYCLES] != 0) begin
+      wait (eq_next >= header[CORE_RESET_AT]);
+      @(posedge clk);
+      #(clock_high_ns / 2.0);
+      $display("[%0d] core reset in symbol %0d, %0d timing words taken by the port, %0d symbols started",
+               cycle, symbols_started - 1, tim_next, symbols_started);
+      if (tim_next <= symbols_started) begin
+        fail("no timing word queued at the core reset");
+      end
+      core_reset_begin();
+
+      // Drop the rest of the first phase and present the second at once
+      fft_valid = 1'b0;
+      map_valid = 1'b0;
+      tim_valid = 1'b0;
+      fft_next = header[FFT_SPLIT];
+      fft_end = fft_count;
+      eq_next = header[FFT_SPLIT];
+      map_next = header[MAP_SPLIT];
+      map_floor = header[MAP_SPLIT];
+      map_end = map_count;
+      tim_next = header[TIM_SPLIT];
+      tim_end = tim_count;
+      symbols_started = header[SYMBOL_SPLIT];
+      for (int entry = program_next; entry < header[RING_SPLIT]; entry++) begin
+        entry_state[entry] = SKIPPED;
+      end
+      if (program_next < header[RING_SPLIT]) begin
+        program_next = header[RING_SPLIT];
+      end
+      program_end = ring_count;
+      advance_prefix();
+
+      repeat (header[CORE_RESET_CYCLES]) @(posedge clk);
+      #(clock_high_ns / 2.0);
+      rst_n = 1'b1;
+      core_reset_active = 0;
+      retry_settle = ring_cycle + RETRY_SETTLE;
+      for (int port = 0; port < 3; port++) begin
+        first_access_pending[port] = 1;
+      end
+      $display("[%0d] core reset released", cycle);
+    end
+  end
+
+  initial begin
+    wait (running);
+    if (header[RING_RESET_CYCLES] != 0) begin
+      wait (eq_next >= header[RING_RESET_AT]);
+      @(posedge ring_clk);
+      #1.0;
+      $display("[ring %0d] ring reset with %0d commands outstanding", ring_cycle, outstanding());
+      ring_rst_n = 1'b0;
+      ring_reset_active = 1;
+      for (int entry = done_prefix; entry < program_next; entry++) begin
+        if (entry_state[entry] inside {INFLIGHT, RETRIED, TAKEN}) begin
+          entry_state[entry] = LOST;
+          lost++;
+        end
+      end
+      retry_queue.delete();
+      retry_due.delete();
+      resend_hold = 0;
+      advance_prefix();
+      repeat (header[RING_RESET_CYCLES]) @(posedge ring_clk);
+      #1.0;
+      ring_rst_n = 1'b1;
+
+      // Wait for the ring domain to leave reset, two edges after the pin rises
+      repeat (2) @(posedge ring_clk);
+      #1.0;
+      ring_reset_active = 0;
+      background_next = 0;
+      retry_settle = ring_cycle + RETRY_SETTLE;
+      $display("[ring %0d] ring reset released, next command %0d goes out in the first cycle", ring_cycle, program_next);
+    end
+  end
+
+  // Watchdog
+  initial begin
+    wait (running);
+    forever begin
+      #1000.0;
+      if ($realtime > 1000.0 * header[TIME_LIMIT_US] || $realtime - last_progress > 50000.0) begin
+        fail($sformatf("watchdog: fft %0d/%0d eq %0d map %0d/%0d tim %0d/%0d ring %0d/%0d (next %0d), %0d outstanding",
+                       fft_next, fft_count, eq_next, map_next, map_count, tim_next, tim_count,
+                       done_prefix, ring_count, program_next, outstanding()));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // Run
+  function automatic bit run_complete();
+    return fft_next == fft_count && eq_next == fft_count && map_next == map_count && tim_next == tim_count
+           && done_prefix == ring_count && !core_reset_active && !ring_reset_active;
+  endfunction
+
+  task automatic report();
+    longint symbol_cycles;
+    symbol_cycles = 0;
+    for (int symbol = 0; symbol < symbol_count; symbol++) begin
+      if (symbol_beats[symbol] >= 3840 && symbol_last[symbol] - symbol_first[symbol] > symbol_cycles) begin
+        symbol_cycles = symbol_last[symbol] - symbol_first[symbol];
+      end
+    end
+    $display("%0d eq beats checked, %0d symbols, %0d ring responses, %0d retries, %0d passed through, %0d lost in resets",
+             eq_next, symbols_started, answered, retried, passed, lost);
+    $display("largest latency %0d cycles", latency_max);
+    if (figures[1]) begin
+      $display("FIGURE lanes %0d", LANES);
+      $display("FIGURE symbol_cycles %0d", symbol_cycles);
+      if (symbol_cycles > 3840 * 32 / LANES) begin
+        fail($sformatf("symbol took %0d cycles", symbol_cycles));
+      end
+    end
+    if (figures[0]) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+      if (latency_max > 44) begin
+        fail($sformatf("latency %0d cycles", latency_max));
+      end
+    end
+  endtask
+
+  initial begin
+    clock_enable = 1;
+    period_ns = 0.889;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    bypass_resets = $test$plusargs("test_mode=1");
+    clock_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clock_low_ns = period_ns - clock_high_ns;
+    case_name = test_name == "stalls" ? "workload" : test_name;
+
+    // Clear bench state
+    running = 0;
+    core_reset_active = 0;
+    ring_reset_active = 0;
+    errors = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    last_progress = 0;
+    fft_next = 0;
+    fft_shown = -1;
+    map_next = 0;
+    map_floor = 0;
+    map_shown = -1;
+    tim_next = 0;
+    tim_shown = -1;
+    eq_next = 0;
+    symbols_started = 0;
+    latency_max = 0;
+    eq_hold_until = 0;
+    eq_hold_done = 0;
+    program_next = 0;
+    done_prefix = 0;
+    background_next = 0;
+    resend_hold = 0;
+    retry_settle = 0;
+    lost_deadline = -1;
+    clock_restart = 0;
+    answered = 0;
+    retried = 0;
+    passed = 0;
+    lost = 0;
+    sent_entry = NOTHING;
+    sampled_valid = 0;
+    sampled_word = 52'h0;
+    sampled_entry = NOTHING;
+    sampled_in_reset = 0;
+    for (int stage = 0; stage < RING_LATENCY; stage++) begin
+      slot_valid[stage] = 0;
+      slot_word[stage] = 52'h0;
+      slot_entry[stage] = NOTHING;
+      slot_in_reset[stage] = 0;
+    end
+    filler_count = 0;
+    filler_word = 52'h0;
+    for (int port = 0; port < 3; port++) begin
+      first_access_pending[port] = 0;
+    end
+    for (int stream = 0; stream < 5; stream++) begin
+      long_stall[stream] = 0;
+      random_state[stream] = 32'h9E3779B9 ^ (32'(seed) * 32'h01000193) ^ (32'(stream) << 24);
+      if (random_state[stream] == 0) begin
+        random_state[stream] = 32'h1;
+      end
+    end
+
+    // Idle the ports
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    fft_valid = 1'b0;
+    fft_sos = 1'b0;
+    fft_index = 12'h0;
+    fft_i = 16'h0;
+    fft_q = 16'h0;
+    map_valid = 1'b0;
+    map_sos = 1'b0;
+    map_index = 11'h0;
+    map_i = 8'h0;
+    map_q = 8'h0;
+    tim_valid = 1'b0;
+    tim_word = 16'h0;
+    eq_ready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 52'h0;
+    scan_en = 1'b0;
+    test_mode = bypass_resets;
+    scan_in = 8'h0;
+
+    load_case();
+    stall_mask = test_name == "stalls" ? 15 : header[STALL_MASK];
+    stall_percent = test_name == "stalls" ? 30 : header[STALL_PERCENT];
+    figures = test_name == "stalls" ? 0 : header[FIGURES];
+    fft_end = header[FFT_SPLIT];
+    map_end = header[MAP_SPLIT];
+    tim_end = header[TIM_SPLIT];
+    program_end = header[RING_SPLIT];
+    for (int entry = 0; entry < ring_count; entry++) begin
+      entry_state[entry] = UNSENT;
+      lost_allowed[entry] = 0;
+    end
+    $display("test %s on case %s, seed %0d, clk %0.3f ns, test_mode %0d, %0d fft beats, %0d map beats, %0d timing words, %0d ring words",
+             test_name, case_name, seed, period_ns, bypass_resets, fft_count, map_count, tim_count, ring_count);
+
+    // Reset both domains
+    #1.0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1'b1;
+    repeat (16) @(posedge clk);
+    #(clock_high_ns / 2.0);
+    rst_n = 1'b1;
+    running = 1;
+    retry_settle = ring_cycle + RETRY_SETTLE;
+    last_progress = $realtime;
+    $display("[%0d] resets released", cycle);
+
+    do begin
+      @(posedge ring_clk);
+    end while (!run_complete());
+    repeat (200) @(posedge clk);
+    for (int entry = 0; entry < ring_count; entry++) begin
+      if (!entry_final(entry)) begin
+        fail($sformatf("ring command %0d (%013h) never answered", entry, command_mem[entry]));
+      end
+    end
+    report();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
