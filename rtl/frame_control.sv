@@ -79,7 +79,7 @@ module frame_control (
   logic             result_valid_q;
   logic [1:0]       result_tag_q;
 
-  // Open the windows for the next group and the next symbol
+  // Open the acceptance windows
   assign group_window = (step_q == 3'd0) & (~running_q | (pass_q >= 5'd26));
   assign symbol_window = (step_q == 3'd0) & ~running_q;
 
@@ -183,12 +183,12 @@ module frame_control (
   assign current_late = current_late_q;
   assign current_late_pass = current_late_pass_q;
 
-  // Use a half only when its symbol is present
+  // Skip absent halves
   assign next_use_a = next_cancel_q & a_present & ~symbol_error;
   assign current_use_a = current_cancel_q & a_present & ~symbol_error;
   assign current_use_b = current_cancel_q & b_present & ~symbol_error;
 
-  // Follow each pass through the product, accumulate and result stages
+  // Track passes through the lane stages
   always_ff @(posedge clk) begin
     if (core_reset) begin
       combine_valid_q <= 1'b0;

@@ -134,7 +134,7 @@ module kernel_unit (
     .q       (tap)
   );
 
-  // Serve the table port in cycles the pipeline leaves free
+  // Serve the table port in idle cycles
   assign target_desc = table_address[10];
   assign target_b = ~table_address[10] & table_address[9];
   assign pipeline_busy = target_desc ? desc_read : (target_b ? b_read : a_read);

@@ -100,7 +100,7 @@ module lane (
   assign {real_real_sum, real_real_carry, imag_imag_sum, imag_imag_carry,
           real_imag_sum, real_imag_carry, imag_real_sum, imag_real_carry} = product_q;
 
-  // Combine into one complex product, exact modulo 2^21
+  // Combine into one complex product. The carry-save halves wrap, but their sum is exact modulo 2^21 and fits in 21 bits.
   assign combined_real = real_real_sum + real_real_carry - imag_imag_sum - imag_imag_carry;
   assign combined_imag = real_imag_sum + real_imag_carry + imag_real_sum + imag_real_carry;
 

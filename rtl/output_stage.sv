@@ -44,6 +44,10 @@ module output_stage (
   logic                     stored_empty;
   logic                     head_valid_q;
   logic [45:0]              head_q;
+  logic                     can_pop;
+  logic                     head_free;
+  logic                     refill_from_store;
+  logic                     refill_from_beat;
   logic                     head_from_beat;
   logic                     head_from_store;
   logic                     store_write;
@@ -77,10 +81,13 @@ module output_stage (
 
   assign beat = {beat_first, beat_sos, beat_index, beat_q, beat_i};
 
-  // Route each beat to the head register or behind it
+  // Refill the head only outside a stall, because its clock gate may take the stall through one AND gate alone.
   assign stored_empty = stored_q == 5'd0;
-  assign head_from_store = ~stored_empty & (~head_valid_q | pop);
-  assign head_from_beat = beat_valid & stored_empty & (~head_valid_q | pop);
+  assign head_free = ~head_valid_q | can_pop;
+  assign refill_from_store = ~stored_empty & head_free;
+  assign refill_from_beat = beat_valid & stored_empty & head_free;
+  assign head_from_store = refill_from_store & ~stall_q;
+  assign head_from_beat = refill_from_beat & ~stall_q;
   assign store_write = beat_valid & ~head_from_beat;
 
   for (genvar k = 0; k < STORED; k++) begin : g_entry
@@ -95,7 +102,7 @@ module output_stage (
     );
   end
 
-  // Rotate one-hot pointers to keep the read mux shallow
+  // Rotate the one-hot pointers
   always_ff @(posedge clk) begin
     if (core_reset) begin
       write_select_q <= STORED'(1);
@@ -124,13 +131,13 @@ module output_stage (
     .WIDTH (46)
   ) head (
     .clk     (clk),
-    .enable  (head_from_store | head_from_beat),
+    .enable  ((refill_from_store | refill_from_beat) & ~stall_q),
     .scan_en (scan_en),
     .d       (head_d),
     .q       (head_q)
   );
 
-  assign head_d = head_from_store ? stored_head : beat;
+  assign head_d = refill_from_store ? stored_head : beat;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -159,15 +166,15 @@ module output_stage (
   end
 
   // Select the sums of the head whenever the head or the bank changes, so that the subtraction starts from registers.
-  assign leak_slot = (head_from_store | head_from_beat) ? head_d[SLOT +: 3] : head_q[SLOT +: 3];
+  assign leak_slot = (refill_from_store | refill_from_beat) ? head_d[SLOT +: 3] : head_q[SLOT +: 3];
 
   gated_register #(
     .WIDTH (34)
   ) head_sums (
     .clk     (clk),
-    .enable  (head_from_store | head_from_beat | (bank_load & ~stall_q)),
+    .enable  ((refill_from_store | refill_from_beat | bank_load) & ~stall_q),
     .scan_en (scan_en),
-    .d       ((bank_load & ~stall_q) ? bank_d[leak_slot] : bank_q[leak_slot]),
+    .d       (bank_load ? bank_d[leak_slot] : bank_q[leak_slot]),
     .q       (leak_q)
   );
 
@@ -194,20 +201,19 @@ module output_stage (
   assign bank_valid = bank_valid_q;
   assign bank_tag = bank_tag_q;
 
-  // Take the head once its group's sums are in the bank
-  assign pop = ~stall_q & head_valid_q & bank_valid_q & ~(head_first & bank_used_q);
+  // Take the head once its sums are banked
+  assign can_pop = head_valid_q & bank_valid_q & ~(head_first & bank_used_q);
+  assign pop = can_pop & ~stall_q;
   assign result_push = pop;
 
-  // Subtract with the rounding bit folded into the carry
+  // Subtract the rounded leak and saturate
   assign {leak_real, leak_imag} = leak_q;
 
   function automatic logic [15:0] subtract_leak(input logic [15:0] value, input logic [16:0] leak);
-    logic [17:0] extended;
     logic [16:0] difference;
 
-    // Carry the rounding bit in at bit 0 so that one two-input adder remains
-    extended = {value[15], value, 1'b1} + {~leak[16], ~leak[16:1], ~leak[0]};
-    difference = extended[17:1];
+    // Fold the rounding bit into the carry at bit 0, which leaves one two-input adder.
+    difference = 17'(({value[15], value, 1'b1} + {~leak[16], ~leak[16:1], ~leak[0]}) >> 1);
     if (difference[16] != difference[15]) begin
       subtract_leak = difference[16] ? 16'h8000 : 16'h7fff;
     end else begin
@@ -218,7 +224,7 @@ module output_stage (
   assign result_i = subtract_leak(head_beat_i, leak_real);
   assign result_q = subtract_leak(head_beat_q, leak_imag);
 
-  // Queue the results in the output register and its skid buffer
+  // Queue into the output register and skid
   assign queue_pop = eq_valid & eq_ready;
   assign queue_position = queue_count_q - 2'(queue_pop);
   assign queue_count_d = queue_count_q + 2'(pop) - 2'(queue_pop);
@@ -266,7 +272,7 @@ module output_stage (
   assign eq_valid = eq_valid_q & ~core_reset;
   assign {eq_sos, eq_index, eq_q, eq_i} = queue_q[0];
 
-  // Check the FIFO bound and that a new bank never strands a beat
+  // Check the FIFO and bank bounds
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       assert (!(store_write && stored_q == 5'(STORED) && !head_from_store));

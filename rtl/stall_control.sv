@@ -35,7 +35,7 @@ module stall_control (
   assign queue_next = 3'(queue_count) + 3'(result_push) - 3'(queue_pop);
   assign output_full = queue_next == 3'd3;
 
-  // Wait for a beat of the open group whose sums are ready
+  // Wait for a missing beat
   assign beat_missing = bank_valid
                       & group_open
                       & (bank_tag == open_tag)
@@ -43,7 +43,7 @@ module stall_control (
                       & ~beat_valid
                       & ~fft_valid;
 
-  // Hold the first transmit read of a frame until the pair is buffered
+  // Wait for the transmit pair
   assign pair_missing = symbol_seen & ~pair_ready & ((step == 3'd2) | (step == 3'd3));
 
   assign stall = output_full | beat_missing | pair_missing;

@@ -82,7 +82,7 @@ module window (
     end
   end
 
-  // Skip the read of a word that is absent or out of range
+  // Skip absent or outside words
   assign read_active = slot & slot_use;
   assign read_enable = read_active & ~stall_q;
 
@@ -124,7 +124,7 @@ module window (
     .q       (feed_q)
   );
 
-  // Align the first eight points of a half on the word offset
+  // Align the first eight points
   assign pair_data = {word_data, hold_q};
 
   always_comb begin
