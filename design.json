@@ -71,7 +71,8 @@
       "+test=reset_core +test_mode=1",
       "+test=reset_ring",
       "+test=ring +seed=3",
-      "+test=errors"
+      "+test=errors",
+      "+test=race"
     ],
     "timescale": "1ns/1ps"
   },

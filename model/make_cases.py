@@ -16,6 +16,9 @@ BURST = 1 << 13
 STOP_CLOCK = 1 << 14
 FOREIGN = 1 << 15
 PULSE = 1 << 16
+RACE = 1 << 17
+VARIANT = 1 << 18
+DELAY_SHIFT = 20
 
 STALL_FFT = 1
 STALL_MAP = 2
@@ -25,12 +28,20 @@ STALL_EQ = 8
 FIGURE_LATENCY = 1
 FIGURE_SYMBOL = 2
 
+OPTION_POINTER = 1
+OPTION_HELD = 2
+OPTION_AHEAD = 4
+OPTION_PROBE = 8
+OPTION_MAP_HOLD = 16
+
 HEADER = [
     "fft_count", "map_count", "tim_count", "ring_count", "symbol_count",
     "fft_split", "map_split", "tim_split", "ring_split", "symbol_split",
     "stall_mask", "stall_percent", "core_reset_at", "core_reset_cycles",
     "ring_reset_at", "ring_reset_cycles", "eq_hold_at", "eq_hold_cycles",
     "background_gap", "figures", "time_limit_us", "stop_clock_cycles",
+    "options", "pulse_pointer", "held_symbol", "held_from", "held_to", "ahead_symbol", "ahead_from",
+    "map_hold_symbol", "map_hold_from",
 ]
 
 
@@ -45,6 +56,8 @@ class Case:
         self.model = Alic()
         self.fft = []
         self.eq = []
+        self.eq_late = []
+        self.race_model = None
         self.map = []
         self.tim = []
         self.ring = []
@@ -103,7 +116,8 @@ class Case:
     def command(self, op, address, data=0, slot=None, flags=0):
         if slot is None:
             slot = len(self.needs)
-        self.ring.append({"word": ring_word(1, op, address, data), "slot": slot, "flags": flags, "response": None})
+        self.ring.append({"word": ring_word(1, op, address, data), "slot": slot, "flags": flags, "response": None,
+                          "late": None})
 
     def write(self, address, data, **options):
         self.command(OP_WRITE, address, data, **options)
@@ -113,7 +127,7 @@ class Case:
 
     def foreign(self, word, **options):
         self.ring.append({"word": word, "slot": options.get("slot", len(self.needs)),
-                          "flags": options.get("flags", 0) | FOREIGN, "response": 0})
+                          "flags": options.get("flags", 0) | FOREIGN, "response": 0, "late": None})
 
     def load_zone(self, zone, taps_a, taps_b, **options):
         for symbol, taps in ((0, taps_a), (1, taps_b)):
@@ -138,15 +152,25 @@ class Case:
             enable = 1 if self.random.random() < enable_share else 0
             self.load_descriptor(group, offset, enable, zones[group % len(zones)], **options)
 
-    def run_commands(self, slot):
+    def race_write(self, value, delay_ns):
+        """CONTROL write that the bench sends delay_ns ahead of the next start of symbol."""
+        self.write(CONTROL, value, flags=RACE | (int(round(delay_ns * 10)) << DELAY_SHIFT))
+
+    def run_commands(self, slot, stop_at_race=False):
         while self.executed < len(self.ring) and self.ring[self.executed]["slot"] <= slot:
             entry = self.ring[self.executed]
+            if stop_at_race and entry["flags"] & RACE:
+                return
             self.executed += 1
             if entry["flags"] & FOREIGN:
                 continue
             if not entry["flags"] & BACKGROUND:
                 self.finish_background()
             entry["response"] = self.model.ring(entry["word"])
+            if self.race_model is not None:
+                late = self.race_model.ring(entry["word"])
+                if entry["flags"] & VARIANT:
+                    entry["late"] = late
             if entry["flags"] & BACKGROUND:
                 self.pending_background.append(entry)
 
@@ -240,11 +264,17 @@ class Case:
         return names
 
     # Downstream beats
-    def beat(self, sos, index):
+    def beat(self, sos, index, late_model=None, race_entry=None):
         value_i = self.fft_value()
         value_q = self.fft_value()
         self.fft.append((sos, index, value_i, value_q))
         self.eq.append(self.model.fft_beat(sos, index, value_i, value_q))
+        if late_model is None:
+            self.eq_late.append(self.eq[-1])
+            return
+        self.eq_late.append(late_model.fft_beat(sos, index, value_i, value_q))
+        if sos and late_model.ring(race_entry["word"]) != race_entry["response"]:
+            raise RuntimeError("%s: the racing write answers differently after the start" % self.name)
 
     def loose_beats(self, indices):
         for index in indices:
@@ -267,10 +297,21 @@ class Case:
         need = max(need, self.needs[-1] if len(self.needs) > self.header["symbol_split"] else 0)
         self.needs.append(need if wait else self.phase_map)
 
-        self.run_commands(symbol)
+        # Keep a second model in which a racing CONTROL write lands after the start
+        self.run_commands(symbol, stop_at_race=True)
+        self.race_model = None
         self.feed_map(max(feed, self.fed))
+        late_model = None
+        race_entry = None
+        if self.executed < len(self.ring) and self.ring[self.executed]["slot"] <= symbol:
+            race_entry = self.ring[self.executed]
+            late_model = copy.deepcopy(self.model)
+            self.run_commands(symbol)
+            if self.ring[self.executed - 1] is not race_entry:
+                raise RuntimeError("%s: the racing write must be the last command before symbol %d" % (self.name, symbol))
         for number, index in enumerate(indices):
-            self.beat(1 if number == 0 else 0, index)
+            self.beat(1 if number == 0 else 0, index, late_model, race_entry)
+        self.race_model = late_model
 
     def symbol_position(self, symbol):
         starts = [position for position, beat in enumerate(self.fft) if beat[0]]
@@ -285,17 +326,8 @@ class Case:
         for address in (STATUS, CONTROL, TIMING, DS_COUNT, US_COUNT):
             self.read(address, slot=slot)
 
-    def check_closed(self):
-        """A start held back for a ring command must not leave the previous group open."""
-        starts = [position for position, beat in enumerate(self.fft) if beat[0]] + [len(self.fft)]
-        for entry in self.ring:
-            position = starts[entry["slot"]]
-            if not entry["flags"] & BACKGROUND and position > 0 and self.fft[position - 1][1] & 7 != 7:
-                raise RuntimeError("%s: beat %d before slot %d does not close its group" % (self.name, position - 1, entry["slot"]))
-
     # Output files
     def write_files(self):
-        self.check_closed()
         self.header["fft_count"] = len(self.fft)
         self.header["map_count"] = len(self.map)
         self.header["tim_count"] = len(self.tim)
@@ -317,12 +349,15 @@ class Case:
         emit("header.mem", ["%08x // %s" % (self.header[key], key) for key in HEADER])
         emit("fft.mem", ["%012x" % pack_fft(*beat) for beat in self.fft])
         emit("eq.mem", ["%012x" % pack_fft(*beat) for beat in self.eq])
+        emit("eq_late.mem", ["%012x" % pack_fft(*beat) for beat in self.eq_late])
         emit("map.mem", ["%07x" % pack_map(*beat) for beat in self.map])
         emit("tim.mem", ["%04x" % word for word in self.tim])
         emit("symbol.mem", ["%06x" % need for need in self.needs])
         emit("ring_cmd.mem", ["%013x" % entry["word"] for entry in self.ring])
         emit("ring_rsp.mem", ["%013x" % entry["response"] for entry in self.ring])
-        emit("ring_slot.mem", ["%05x" % (entry["flags"] | entry["slot"]) for entry in self.ring])
+        emit("ring_late.mem", ["%013x" % (entry["response"] if entry["late"] is None else entry["late"])
+                               for entry in self.ring])
+        emit("ring_slot.mem", ["%08x" % (entry["flags"] | entry["slot"]) for entry in self.ring])
         print("  %-11s %5d fft beats, %5d map beats, %3d timing words, %4d ring words, %3d symbols"
               % (self.name, len(self.fft), len(self.map), len(self.tim), len(self.ring), len(self.needs)))
 
@@ -374,6 +409,10 @@ def workload():
     case.write(CONTROL, 1)
     case.read(CONTROL)
 
+    # Read taps of both halves throughout the traffic, so that ring reads fall between kernel reads
+    for number in range(600):
+        case.read(kernel_address(number & 1, zones[(number >> 1) % 4], (number * 7) % 16), slot=0, flags=BACKGROUND)
+
     # Both upstream symbols present in every window, 1,920 points each
     windows, upstream = regular_timeline(4, 2)
     case.add_upstream([case.band_points(64, 1920) for _ in upstream])
@@ -395,7 +434,7 @@ def gaps():
     case.write(CONTROL, 1)
 
     # Short upstream symbols so that the mapper stays ahead of every frame
-    windows, upstream = regular_timeline(9, 7)
+    windows, upstream = regular_timeline(10, 8)
     case.add_upstream([case.sparse_points(160) for _ in upstream])
     case.add_timing(windows, upstream)
     symbols = [
@@ -407,6 +446,9 @@ def gaps():
         [8 * 300 + 7, 8 * 301 + 7, 8 * 302 + 7] + sparse_pattern(case, 303, 60),
         sparse_pattern(case, 450, 50) + [8 * 511 + 7],
     ]
+
+    # Excluded band from 960 to 1006, so that group 125 holds slot 7 alone
+    symbols.append(list(range(896, 960)) + list(range(1007, 1104)))
     for indices in symbols:
         case.add_symbol(indices)
     case.final_reads()
@@ -423,11 +465,12 @@ def bursts():
     case.load_band(range(0, 64), zones, spread=True)
     case.write(CONTROL, 1)
 
-    # Bursts of 9, 4 and 4 symbols of 21 units under windows of 25
+    # Bursts of 9, 4 and 4 upstream symbols every 21 us under a 20 us FFT window every 25 us.
+    # Window 5 overlaps upstream 5 and 6, and window 6 overlaps 7 and 8.
     starts = [21 * symbol for symbol in range(9)] + [205 + 21 * symbol for symbol in range(4)]
     starts += [360 + 21 * symbol for symbol in range(4)]
     upstream = [(start, start + 21) for start in starts]
-    windows = [(25 * window, 25 * (window + 1)) for window in range(17)]
+    windows = [(25 * window, 25 * window + 20) for window in range(17)]
     symbols = [case.sparse_points(case.random.randint(60, 200)) for _ in upstream]
     symbols[10] = [(0, 0, 0)]
     case.add_upstream(symbols[0:9])
@@ -443,6 +486,21 @@ def bursts():
     case.header["stall_percent"] = 30
     case.header["eq_hold_at"] = case.symbol_position(11) + 20
     case.header["eq_hold_cycles"] = 3000
+
+    # Window 6 starts while the mapper is held inside upstream 8 with 5, 6 and 7 buffered
+    fields = [((word >> 15) & 1, (word >> 14) & 1, (word >> 11) & 3) for word in case.tim]
+    if fields[5] != (1, 1, 5 % 4) or fields[6] != (1, 1, 7 % 4):
+        raise RuntimeError("bursts: windows 5 and 6 do not skip a pair")
+    case.header["held_symbol"] = 6
+    case.header["held_from"] = case.symbol_starts[8]
+    case.header["held_to"] = case.symbol_ends[8]
+
+    # Window 12 carries a gap word once the stalled equalizer has let the mapper buffer upstream 13
+    if fields[12] != (0, 0, 13 % 4):
+        raise RuntimeError("bursts: window 12 is not a gap word")
+    case.header["ahead_symbol"] = 12
+    case.header["ahead_from"] = case.symbol_ends[13]
+    case.header["options"] = OPTION_HELD | OPTION_AHEAD
     return case
 
 
@@ -484,8 +542,10 @@ def reset_core():
     case.final_reads()
     case.finish()
 
-    # Reads in flight across a short core reset
+    # Bring the command FIFO pointers to 5, then send reads across a short core reset
     end = len(case.needs)
+    for group in range(6):
+        case.read(0x400 + group, slot=end)
     for tap in range(12):
         flags = BURST | (PULSE if tap == 2 else 0)
         case.read(kernel_address(0, zones[1], tap), slot=end, flags=flags)
@@ -493,6 +553,8 @@ def reset_core():
     case.model.reset_core()
     case.final_reads(slot=end)
     case.run_commands(end)
+    case.header["options"] = OPTION_POINTER | OPTION_PROBE
+    case.header["pulse_pointer"] = 5
     return case
 
 
@@ -508,13 +570,22 @@ def reset_ring():
                                       0x400 + case.random.randint(0, 63)))
         case.read(address, slot=0, flags=BACKGROUND)
 
-    windows, upstream = regular_timeline(6, 4)
-    case.add_upstream([case.sparse_points(400) for _ in upstream])
+    # Open a window every 40 units over one upstream symbol, so that each word also releases a symbol
+    # that no word names. Upstream 0 ends its burst, and the mapper holds upstream 1 back until the
+    # word that releases it has been taken.
+    upstream = [(20 * symbol - 7, 20 * symbol + 13) for symbol in range(8)]
+    windows = [(40 * window, 40 * window + 13) for window in range(4)]
+    points = [case.sparse_points(400) for _ in upstream]
+    case.add_upstream(points[:1])
+    case.add_upstream(points[1:])
     case.add_timing(windows, upstream)
-    for _ in windows:
-        case.add_symbol(range(200, 520))
+    for window in range(len(windows)):
+        case.add_symbol(range(200, 520), wait=window != 1)
     case.final_reads()
     case.finish()
+    case.header["map_hold_symbol"] = 1
+    case.header["map_hold_from"] = case.symbol_starts[1]
+    case.header["options"] = OPTION_MAP_HOLD
     case.header["ring_reset_at"] = 320 + 150
     case.header["ring_reset_cycles"] = 3
     case.header["background_gap"] = 5
@@ -569,7 +640,7 @@ def ring():
             case.write(DS_COUNT, 3, slot=0, flags=BACKGROUND)
             case.foreign(ring_word(4, OP_WRITE, 0x400, number), slot=0, flags=BACKGROUND)
 
-    windows, upstream = regular_timeline(5, 3)
+    windows, upstream = regular_timeline(7, 5)
     case.add_upstream([case.sparse_points(500) for _ in upstream])
     case.add_timing(windows, upstream)
     for symbol in range(3):
@@ -577,7 +648,17 @@ def ring():
             case.write(CONTROL, 0)
             case.write(0x400 + 9, 0x0100)
             case.read(STATUS)
+
+            # Write descriptors once the disabled symbol runs, so that writes wait for stalls and descriptor reads
+            for group in range(32, 56):
+                case.load_descriptor(group, 16 * group, 1, zones[group & 1], slot=3, flags=BACKGROUND)
         case.add_symbol(range(0, 384))
+
+    # Read the tables while the last group of a symbol is still open and the FFT waits
+    case.add_symbol(range(0, 61))
+    case.read(kernel_address(0, zones[0], 3))
+    case.read(0x400 + 2)
+    case.add_symbol(range(0, 64))
 
     # Tables are writable once the request and APPLIED are both clear
     case.write(0x400 + 9, 0x0100)
@@ -631,9 +712,35 @@ def errors():
     return case
 
 
+def race():
+    case = Case("race", 9)
+    zones = [8, 23]
+    for zone in zones:
+        case.load_zone(zone, case.taps(), case.taps())
+    case.load_band(range(0, 32), zones, enable_share=1.0, spread=True)
+    case.write(CONTROL, 1)
+
+    # Toggle the enable with a write sent a little ahead of each start of symbol
+    delays = [8.0, 14.0, 16.0, 17.0, 18.0, 18.5, 19.0, 19.5, 20.0, 21.0, 22.0, 24.0, 30.0]
+    windows, upstream = regular_timeline(len(delays) + 3, len(delays) + 1)
+    case.add_upstream([case.sparse_points(400) for _ in upstream])
+    case.add_timing(windows, upstream)
+    case.add_symbol(range(0, 256))
+    value = 1
+    for delay in delays:
+        value ^= 1
+        case.race_write(value, delay)
+        case.add_symbol(range(0, 256))
+        case.read(STATUS, flags=VARIANT)
+        case.read(CONTROL)
+    case.final_reads()
+    case.finish()
+    return case
+
+
 def main():
     print("writing cases to tests/cases")
-    cases = [workload(), gaps(), bursts(), reset_core(), reset_ring(), ring(), errors()]
+    cases = [workload(), gaps(), bursts(), reset_core(), reset_ring(), ring(), errors(), race()]
     for case in cases:
         case.write_files()
     print("%d cases written" % len(cases))

@@ -46,6 +46,25 @@ module alic_tb #(
   localparam int FIGURES = 19;
   localparam int TIME_LIMIT_US = 20;
   localparam int STOP_CLOCK_CYCLES = 21;
+  localparam int OPTIONS = 22;
+  localparam int PULSE_POINTER = 23;
+  localparam int HELD_SYMBOL = 24;
+  localparam int HELD_FROM = 25;
+  localparam int HELD_TO = 26;
+  localparam int AHEAD_SYMBOL = 27;
+  localparam int AHEAD_FROM = 28;
+  localparam int MAP_HOLD_SYMBOL = 29;
+  localparam int MAP_HOLD_FROM = 30;
+
+  // Case options
+  localparam int OPTION_POINTER = 0;
+  localparam int OPTION_HELD = 1;
+  localparam int OPTION_AHEAD = 2;
+  localparam int OPTION_PROBE = 3;
+  localparam int OPTION_MAP_HOLD = 4;
+
+  // Cycles that the mapper still waits after the start that releases its held symbol
+  localparam int MAP_HOLD_MARGIN = 8;
 
   // Ring entry flags
   localparam int BACKGROUND = 12;
@@ -53,6 +72,8 @@ module alic_tb #(
   localparam int STOP_CLOCK = 14;
   localparam int FOREIGN = 15;
   localparam int PULSE = 16;
+  localparam int RACE = 17;
+  localparam int VARIANT = 18;
 
   // Random streams
   localparam int STREAM_FFT = 0;
@@ -66,6 +87,7 @@ module alic_tb #(
   localparam int FILLER = -2;
 
   typedef enum int {UNSENT, INFLIGHT, RETRIED, TAKEN, ANSWERED, LOST, PASSED, SKIPPED} entry_state_t;
+  typedef enum int {OPEN, EARLY, LATE} race_outcome_t;
 
   // Ports
   logic clk;
@@ -142,15 +164,23 @@ module alic_tb #(
   logic [31:0] header [0:HEADER_SIZE-1];
   logic [44:0] fft_mem [0:FFT_SIZE-1];
   logic [44:0] eq_mem [0:FFT_SIZE-1];
+  logic [44:0] eq_late_mem [0:FFT_SIZE-1];
   logic [27:0] map_mem [0:MAP_SIZE-1];
   logic [15:0] tim_mem [0:TIM_SIZE-1];
   logic [23:0] need_mem [0:SYMBOL_SIZE-1];
   logic [51:0] command_mem [0:RING_SIZE-1];
   logic [51:0] response_mem [0:RING_SIZE-1];
-  logic [19:0] slot_mem [0:RING_SIZE-1];
+  logic [51:0] response_late_mem [0:RING_SIZE-1];
+  logic [31:0] slot_mem [0:RING_SIZE-1];
 
   int sos_position [0:SYMBOL_SIZE];
   int sync_last [0:SYMBOL_SIZE];
+  int beat_symbol [0:FFT_SIZE-1];
+  int upstream_position [0:SYMBOL_SIZE];
+  int upstream_count;
+  int race_entry [0:SYMBOL_SIZE];
+  realtime race_release [0:SYMBOL_SIZE];
+  race_outcome_t race_outcome [0:SYMBOL_SIZE];
 
   // Run settings
   string test_name;
@@ -193,6 +223,8 @@ module alic_tb #(
   int tim_shown;
   int eq_next;
   int symbols_started;
+  int upstream_started;
+  int word_offset;
   longint accept_cycle [0:FFT_SIZE-1];
   longint map_cycle [0:MAP_SIZE-1];
   longint symbol_first [0:SYMBOL_SIZE-1];
@@ -230,6 +262,18 @@ module alic_tb #(
   bit slot_in_reset [0:RING_LATENCY-1];
   int filler_count;
   logic [51:0] filler_word;
+  longint reset_ring_start;
+  bit reset_slot_pending;
+  bit reset_first_slot;
+  int reset_probe;
+  int core_resets;
+  int probes_retried;
+  bit core_reset_view;
+  int view_edges;
+  int command_count;
+  bit clear_pending;
+  longint clear_edge;
+  int pulses;
 
   // Reporting
   task automatic fail(input string message);
@@ -313,11 +357,13 @@ module alic_tb #(
     end
     $readmemh({"tests/cases/", case_name, "/fft.mem"}, fft_mem, 0, fft_count - 1);
     $readmemh({"tests/cases/", case_name, "/eq.mem"}, eq_mem, 0, fft_count - 1);
+    $readmemh({"tests/cases/", case_name, "/eq_late.mem"}, eq_late_mem, 0, fft_count - 1);
     $readmemh({"tests/cases/", case_name, "/map.mem"}, map_mem, 0, map_count - 1);
     $readmemh({"tests/cases/", case_name, "/tim.mem"}, tim_mem, 0, tim_count - 1);
     $readmemh({"tests/cases/", case_name, "/symbol.mem"}, need_mem, 0, symbol_count - 1);
     $readmemh({"tests/cases/", case_name, "/ring_cmd.mem"}, command_mem, 0, ring_count - 1);
     $readmemh({"tests/cases/", case_name, "/ring_rsp.mem"}, response_mem, 0, ring_count - 1);
+    $readmemh({"tests/cases/", case_name, "/ring_late.mem"}, response_late_mem, 0, ring_count - 1);
     $readmemh({"tests/cases/", case_name, "/ring_slot.mem"}, slot_mem, 0, ring_count - 1);
 
     // Find symbol starts and the last command that each start waits for
@@ -327,25 +373,53 @@ module alic_tb #(
         sos_position[position] = index;
         position++;
       end
+      beat_symbol[index] = position - 1;
     end
     sos_position[symbol_count] = fft_count;
     if (position != symbol_count) begin
       fail($sformatf("case %s has %0d symbol starts, header says %0d", case_name, position, symbol_count));
     end
+    upstream_count = 0;
+    for (int index = 0; index < map_count && upstream_count < SYMBOL_SIZE; index++) begin
+      if (map_mem[index][27]) begin
+        upstream_position[upstream_count] = index;
+        upstream_count++;
+      end
+    end
+
+    // Let a racing write hold back its own symbol's start only until it is sent, and later starts until it is answered
     for (int symbol = 0; symbol <= symbol_count; symbol++) begin
       sync_last[symbol] = -1;
+      race_entry[symbol] = -1;
+      race_release[symbol] = 0;
+      race_outcome[symbol] = OPEN;
       for (int entry = 0; entry < ring_count; entry++) begin
-        if (!slot_mem[entry][BACKGROUND] && slot_mem[entry][11:0] <= symbol) begin
+        if (slot_mem[entry][RACE] && slot_mem[entry][11:0] == symbol) begin
+          race_entry[symbol] = entry;
+        end else if (!slot_mem[entry][BACKGROUND] && slot_mem[entry][11:0] <= symbol) begin
           sync_last[symbol] = entry;
         end
       end
     end
   endtask
 
+  // Upstream symbol that holds a map beat
+  function automatic int upstream_of(input int position);
+    int symbol;
+    symbol = -1;
+    for (int index = 0; index < upstream_count && upstream_position[index] <= position; index++) begin
+      symbol = index;
+    end
+    return symbol;
+  endfunction
+
   // Symbol start gating
   function automatic bit symbol_may_start(input int symbol);
     int need;
     if (done_prefix <= sync_last[symbol]) begin
+      return 0;
+    end
+    if (race_entry[symbol] >= 0 && (program_next <= race_entry[symbol] || $realtime < race_release[symbol])) begin
       return 0;
     end
     need = need_mem[symbol];
@@ -355,17 +429,42 @@ module alic_tb #(
     return map_next >= need && cycle >= map_cycle[need - 1] + BUFFER_MARGIN;
   endfunction
 
+  // Check the mapper against the buffers that the case has filled
+  task automatic check_mapper(input int symbol);
+    if (header[OPTIONS][OPTION_HELD] && symbol == header[HELD_SYMBOL]) begin
+      if (map_next < header[HELD_FROM] || map_next >= header[HELD_TO] || !map_valid || map_ready) begin
+        fail($sformatf("symbol %0d started with the mapper at point %0d (valid %0d ready %0d), not held in points %0d to %0d",
+                       symbol, map_next, map_valid, map_ready, header[HELD_FROM], header[HELD_TO] - 1));
+      end else begin
+        $display("[%0d] mapper held at point %0d of upstream symbol %0d while symbol %0d starts",
+                 cycle, map_next - upstream_position[upstream_of(map_next)], upstream_of(map_next), symbol);
+      end
+    end
+    if (header[OPTIONS][OPTION_AHEAD] && symbol == header[AHEAD_SYMBOL]) begin
+      if (map_next < header[AHEAD_FROM]) begin
+        fail($sformatf("symbol %0d started with the mapper at point %0d, before point %0d",
+                       symbol, map_next, header[AHEAD_FROM]));
+      end else begin
+        $display("[%0d] upstream symbol %0d already buffered while symbol %0d starts",
+                 cycle, upstream_of(header[AHEAD_FROM] - 1), symbol);
+      end
+    end
+  endtask
+
   // Core port sampling
   task automatic accept_fft();
     logic [44:0] beat;
+    logic [15:0] word;
     beat = fft_mem[fft_next];
     accept_cycle[fft_next] = cycle;
     if (beat[44]) begin
+      word = tim_mem[symbols_started + word_offset];
+      check_mapper(symbols_started);
       symbol_first[symbols_started] = cycle;
       symbol_beats[symbols_started] = 0;
       symbols_started++;
-      $display("[%0d] symbol %0d started at beat %0d, %0d eq beats checked, %0d ring responses",
-               cycle, symbols_started - 1, fft_next, eq_next, answered);
+      $display("[%0d] symbol %0d started at beat %0d with word A %0d B %0d n %0d, mapper in upstream %0d, %0d eq beats checked, %0d ring responses",
+               cycle, symbols_started - 1, fft_next, word[15], word[14], word[12:11], upstream_started - 1, eq_next, answered);
     end
     if (symbols_started > 0) begin
       symbol_last[symbols_started - 1] = cycle;
@@ -375,9 +474,22 @@ module alic_tb #(
     last_progress = $realtime;
   endtask
 
+  // Settle which side of a racing CONTROL write a symbol is on, and hold it to that side
+  task automatic note_race(input int symbol, input race_outcome_t outcome, input string what);
+    string side;
+    side = outcome == EARLY ? "takes the new" : "keeps the old";
+    if (race_outcome[symbol] == OPEN) begin
+      race_outcome[symbol] = outcome;
+      $display("[%0d] symbol %0d %s enable (%s)", cycle, symbol, side, what);
+    end else if (race_outcome[symbol] != outcome) begin
+      fail($sformatf("symbol %0d mixes the enable from before and after its start (%s)", symbol, what));
+    end
+  endtask
+
   task automatic check_eq();
     logic [44:0] seen;
     logic [44:0] expected;
+    logic [44:0] late;
     longint latency;
     seen = {eq_sos, eq_index, eq_i, eq_q};
     if (eq_next >= fft_next) begin
@@ -385,7 +497,12 @@ module alic_tb #(
       return;
     end
     expected = eq_mem[eq_next];
-    if (seen !== expected) begin
+    late = eq_late_mem[eq_next];
+    if (late !== expected && seen === late) begin
+      note_race(beat_symbol[eq_next], LATE, $sformatf("eq beat %0d", eq_next));
+    end else if (late !== expected && seen === expected) begin
+      note_race(beat_symbol[eq_next], EARLY, $sformatf("eq beat %0d", eq_next));
+    end else if (seen !== expected) begin
       fail($sformatf("eq beat %0d: expected %s, seen %s", eq_next, beat_text(expected), beat_text(seen)));
     end
     latency = cycle - accept_cycle[eq_next];
@@ -425,6 +542,9 @@ module alic_tb #(
         accept_fft();
       end
       if (map_valid && map_ready) begin
+        if (map_sos) begin
+          upstream_started++;
+        end
         map_cycle[map_next] = cycle;
         map_next++;
         last_progress = $realtime;
@@ -461,13 +581,27 @@ module alic_tb #(
     fft_shown = fft_next;
   endtask
 
+  // Hold the mapper until the start that releases the symbol it would begin
+  function automatic bit map_held();
+    int symbol;
+    if (!header[OPTIONS][OPTION_MAP_HOLD] || map_next < header[MAP_HOLD_FROM]) begin
+      return 0;
+    end
+    symbol = header[MAP_HOLD_SYMBOL];
+    return symbols_started <= symbol || cycle < symbol_first[symbol] + MAP_HOLD_MARGIN;
+  endfunction
+
   task automatic drive_map();
     if (map_valid && map_shown == map_next) begin
       return;
     end
     map_valid = 1'b0;
-    if (map_next >= map_end || stalled(STREAM_MAP)) begin
+    if (map_next >= map_end || map_held() || stalled(STREAM_MAP)) begin
       return;
+    end
+    if (header[OPTIONS][OPTION_MAP_HOLD] && map_next == header[MAP_HOLD_FROM]) begin
+      $display("[%0d] mapper starts upstream %0d after the start of symbol %0d", cycle, upstream_of(map_next),
+               header[MAP_HOLD_SYMBOL]);
     end
     {map_sos, map_index, map_i, map_q} = map_mem[map_next];
     map_valid = 1'b1;
@@ -547,7 +681,7 @@ module alic_tb #(
     // Find the oldest waiting command with this response
     found = NOTHING;
     for (int entry = done_prefix; entry < program_next; entry++) begin
-      if (entry_state[entry] == TAKEN && word == response_mem[entry]) begin
+      if (entry_state[entry] == TAKEN && (word == response_mem[entry] || word == response_late_mem[entry])) begin
         found = entry;
         break;
       end
@@ -571,6 +705,12 @@ module alic_tb #(
     if (found == NOTHING) begin
       fail($sformatf("ring response %013h with no command waiting for it", word));
       return;
+    end
+
+    // A read after a racing write tells which side of the start the write landed on
+    if (response_late_mem[found] != response_mem[found]) begin
+      note_race(int'(slot_mem[found][11:0]) - 1, word == response_late_mem[found] ? LATE : EARLY,
+                $sformatf("ring response %013h", word));
     end
     entry_state[found] = ANSWERED;
     answered++;
@@ -609,15 +749,21 @@ module alic_tb #(
           fail($sformatf("ring command %0d retried with at most %0d commands outstanding and no reset or retry pending",
                          sampled_entry, COMMAND_LIMIT));
         end
+        if (sampled_entry == reset_probe) begin
+          $display("[ring %0d] ring command %0d from the first ring cycle of the core reset came back retried", ring_cycle, sampled_entry);
+          reset_probe = NOTHING;
+          probes_retried++;
+        end
         entry_state[sampled_entry] = RETRIED;
         retry_queue.push_back(sampled_entry);
         retry_due.push_back(ring_cycle + ROUND_TRIP - 1);
         retried++;
       end else begin
         if (sampled_in_reset) begin
-          fail($sformatf("ring command %0d taken while the core is in reset", sampled_entry));
+          fail($sformatf("ring command %0d taken while the ring domain sees the core reset", sampled_entry));
         end
         take_command(sampled_entry);
+        command_count++;
         if (out_valid) begin
           match_response(out_word);
         end
@@ -628,9 +774,41 @@ module alic_tb #(
     advance_prefix();
   endtask
 
+  // Follow the ring domain's view of the core reset, which holds until the second ring edge after rst_n rises
+  always @(negedge rst_n) begin
+    core_reset_view = 1;
+    view_edges = 0;
+  end
+
+  task automatic advance_reset_view();
+    if (!rst_n) begin
+      view_edges = 0;
+    end else if (core_reset_view) begin
+      view_edges++;
+      core_reset_view = view_edges < 2;
+    end
+  endtask
+
+  // Report the command FIFO pointer that a core reset found, once the last command before it is classified
+  task automatic close_pointer();
+    if (!clear_pending || ring_cycle < clear_edge + 2) begin
+      return;
+    end
+    clear_pending = 0;
+    $display("[ring %0d] command FIFO pointer at %0d when the core reset came", ring_cycle, command_count % 8);
+    if (pulses > 0 && header[OPTIONS][OPTION_POINTER] && command_count % 8 != header[PULSE_POINTER]) begin
+      fail($sformatf("short core reset came with the command FIFO pointer at %0d, the case needs %0d",
+                     command_count % 8, header[PULSE_POINTER]));
+    end
+    command_count = 0;
+  endtask
+
   always @(posedge ring_clk) begin
+    bit decided_in_reset;
     ring_cycle = ring_cycle + 1;
+    decided_in_reset = core_reset_view;
     if (running) begin
+      close_pointer();
       if (!ring_rst_n) begin
         if (ring_out_valid) begin
           fail("ring_out_valid high in ring reset");
@@ -652,6 +830,7 @@ module alic_tb #(
           slot_entry[stage] = slot_entry[stage - 1];
           slot_in_reset[stage] = slot_in_reset[stage - 1];
         end
+        slot_in_reset[RING_LATENCY - 1] |= decided_in_reset;
         slot_valid[0] = ring_in_valid;
         slot_word[0] = ring_in_data;
         slot_entry[0] = sent_entry;
@@ -675,6 +854,7 @@ module alic_tb #(
         $display("[ring %0d] core clock restarted, %0d retries so far", ring_cycle, retried);
       end
     end
+    advance_reset_view();
   end
 
   // Ring command eligibility
@@ -692,6 +872,9 @@ module alic_tb #(
     if (slot[BACKGROUND]) begin
       return symbols_started >= symbol && ring_cycle >= background_next;
     end
+    if (slot[RACE] && (done_prefix < entry || retry_queue.size() > 0)) begin
+      return 0;
+    end
     if (symbol > symbol_count) begin
       return 0;
     end
@@ -708,6 +891,9 @@ module alic_tb #(
     ring_in_valid = 1'b1;
     ring_in_data = word;
     sent_entry = entry;
+    if (reset_first_slot && entry != FILLER && !slot_mem[entry][FOREIGN]) begin
+      reset_probe = entry;
+    end
   endtask
 
   // Hold the pulse across two ring edges in test mode, because the bypassed reset then reaches
@@ -720,6 +906,7 @@ module alic_tb #(
         @(posedge ring_clk);
         #0.5;
         $display("[ring %0d] %0.1f ns core reset pulse with %0d commands outstanding", ring_cycle, length_ns, outstanding());
+        pulses++;
         core_reset_begin();
         #(length_ns);
         rst_n = 1'b1;
@@ -735,10 +922,18 @@ module alic_tb #(
     sent_entry = NOTHING;
     if (running && ring_rst_n && !ring_reset_active) begin
 
+      // Mark the first slot after a core reset asserts
+      reset_first_slot = reset_slot_pending;
+      reset_slot_pending = 0;
+      if (reset_first_slot) begin
+        reset_ring_start = ring_cycle;
+      end
+
       // Resend retried words first, and hold new commands until every resent word is known to be
       // taken. The node stops retrying once the first retried word is taken, so a new command
-      // could overtake the other retried words.
-      if (!rst_n && (ring_cycle % 3) == 0) begin
+      // could overtake the other retried words. Words for other nodes fill every third slot of a
+      // core reset, but never its first, which must carry a command for this node if one is ready.
+      if (!rst_n && (ring_cycle - reset_ring_start) % 3 == 2) begin
         filler_count++;
         filler_word = {4'd2, 2'b00, 2'd1, 12'(filler_count), next_random(STREAM_RING)};
         send_word(FILLER, filler_word);
@@ -765,6 +960,12 @@ module alic_tb #(
         if (slot_mem[entry][PULSE]) begin
           start_pulse();
         end
+        // Release the racing start a set time after its write, in units of 0.1 ns
+        if (slot_mem[entry][RACE]) begin
+          race_release[slot_mem[entry][11:0]] = $realtime + 0.1 * slot_mem[entry][31:20];
+          $display("[ring %0d] CONTROL write %0d sent %0.1f ns ahead of the start of symbol %0d",
+                   ring_cycle, command_mem[entry][0], 0.1 * slot_mem[entry][31:20], slot_mem[entry][11:0]);
+        end
       end
     end
   end
@@ -773,6 +974,10 @@ module alic_tb #(
   task automatic core_reset_begin();
     rst_n = 1'b0;
     core_reset_active = 1;
+    reset_slot_pending = 1;
+    core_resets++;
+    clear_pending = 1;
+    clear_edge = ring_cycle;
     for (int entry = done_prefix; entry < program_next; entry++) begin
       if (entry_state[entry] inside {INFLIGHT, TAKEN}) begin
         lost_allowed[entry] = 1;
@@ -807,6 +1012,8 @@ module alic_tb #(
       tim_next = header[TIM_SPLIT];
       tim_end = tim_count;
       symbols_started = header[SYMBOL_SPLIT];
+      word_offset = header[TIM_SPLIT] - header[SYMBOL_SPLIT];
+      upstream_started = 0;
       for (int entry = program_next; entry < header[RING_SPLIT]; entry++) begin
         entry_state[entry] = SKIPPED;
       end
@@ -837,6 +1044,7 @@ module alic_tb #(
       $display("[ring %0d] ring reset with %0d commands outstanding", ring_cycle, outstanding());
       ring_rst_n = 1'b0;
       ring_reset_active = 1;
+      command_count = 0;
       for (int entry = done_prefix; entry < program_next; entry++) begin
         if (entry_state[entry] inside {INFLIGHT, RETRIED, TAKEN}) begin
           entry_state[entry] = LOST;
@@ -884,6 +1092,32 @@ module alic_tb #(
 
   task automatic report();
     longint symbol_cycles;
+    int early;
+    int late;
+
+    // Count the sides that racing writes fell on
+    early = 0;
+    late = 0;
+    for (int symbol = 0; symbol < symbol_count; symbol++) begin
+      if (race_entry[symbol] < 0) begin
+        continue;
+      end
+      if (race_outcome[symbol] == OPEN) begin
+        fail($sformatf("nothing showed which side of its start the write before symbol %0d fell on", symbol));
+      end
+      early += race_outcome[symbol] == EARLY;
+      late += race_outcome[symbol] == LATE;
+    end
+    if (early + late > 0) begin
+      $display("%0d racing CONTROL writes took effect in their own symbol, %0d in the next", early, late);
+    end
+
+    // Check that every core reset met a command for this node
+    if (header[OPTIONS][OPTION_PROBE] && probes_retried != core_resets) begin
+      fail($sformatf("only %0d of %0d core resets had a command for this node in their first ring cycle",
+                     probes_retried, core_resets));
+    end
+
     symbol_cycles = 0;
     for (int symbol = 0; symbol < symbol_count; symbol++) begin
       if (symbol_beats[symbol] >= 3840 && symbol_last[symbol] - symbol_first[symbol] > symbol_cycles) begin
@@ -931,6 +1165,20 @@ module alic_tb #(
     last_progress = 0;
     fft_next = 0;
     fft_shown = -1;
+    upstream_started = 0;
+    word_offset = 0;
+    reset_ring_start = 0;
+    reset_slot_pending = 0;
+    reset_first_slot = 0;
+    reset_probe = NOTHING;
+    core_resets = 0;
+    probes_retried = 0;
+    core_reset_view = 0;
+    view_edges = 0;
+    command_count = 0;
+    clear_pending = 0;
+    clear_edge = 0;
+    pulses = 0;
     map_next = 0;
     map_floor = 0;
     map_shown = -1;
