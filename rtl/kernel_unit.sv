@@ -65,7 +65,6 @@ module kernel_unit (
   logic         pipeline_busy;
   logic         ring_access;
   logic         ring_write;
-  logic         ring_taken;
   logic         a_ring_access;
   logic         b_ring_access;
   logic [63:0]  a_ring_data;
@@ -138,9 +137,10 @@ module kernel_unit (
   assign target_desc = table_address[10];
   assign target_b = ~table_address[10] & table_address[9];
   assign pipeline_busy = target_desc ? desc_read : (target_b ? b_read : a_read);
-  assign ring_access = ((state_q == READ) | (state_q == WRITE)) & ~pipeline_busy;
+  // Take a cycle in which the pipeline issues no read, stalled cycles included, so that a group
+  // held open by a missing beat never blocks the ring
+  assign ring_access = ((state_q == READ) | (state_q == WRITE)) & ~(pipeline_busy & ~stall_q);
   assign ring_write = state_q == WRITE;
-  assign ring_taken = ring_access & ~stall_q;
 
   assign a_ring_access = ring_access & ~target_desc & ~target_b;
   assign b_ring_access = ring_access & target_b;
@@ -160,7 +160,7 @@ module kernel_unit (
           end
         end
         READ: begin
-          if (ring_taken) begin
+          if (ring_access) begin
             state_q <= CAPTURE;
           end
         end
@@ -168,7 +168,7 @@ module kernel_unit (
           state_q <= table_write ? WRITE : DONE;
         end
         WRITE: begin
-          if (ring_taken) begin
+          if (ring_access) begin
             state_q <= DONE;
           end
         end

@@ -22,8 +22,8 @@ module sram_256x64 (
   logic        ring_read_q;
   logic [63:0] pipeline_capture;
 
-  // Enable the macro outside a stall
-  assign chip_enable = (pipeline_read | ring_access) & ~stall_q;
+  // Freeze pipeline reads in a stall, but let the ring use any cycle that the pipeline leaves idle
+  assign chip_enable = (pipeline_read & ~stall_q) | ring_access;
   assign address = ring_access ? ring_address : pipeline_address;
 
   fakeram_256x64 ram (
@@ -42,7 +42,7 @@ module sram_256x64 (
       ring_read_q <= 1'b0;
     end else begin
       pipeline_read_q <= pipeline_read & ~stall_q;
-      ring_read_q <= ring_access & ~ring_write & ~stall_q;
+      ring_read_q <= ring_access & ~ring_write;
     end
   end
 
@@ -73,7 +73,7 @@ module sram_256x64 (
   // Check that the ring only takes idle cycles
   always_ff @(posedge clk) begin
     if (!core_reset) begin
-      assert (!(pipeline_read && ring_access));
+      assert (!(pipeline_read && !stall_q && ring_access));
     end
   end
 
