@@ -8,7 +8,8 @@ testbench run, assertion or flow run that covers it. IDs O, L and B come from
 the first review (ordinary operation, limits and mode changes, budgets), and
 IDs R2 from the second. The testbench runs are named as in the testbench
 (``workload``, ``stalls``, ``gaps``, ``bursts``, ``reset_core``,
-``reset_ring``, ``ring``, ``errors``).
+``reset_ring``, ``ring``, ``errors``, ``race``). IDs T come from the
+testbench itself.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +149,8 @@ IDs R2 from the second. The testbench runs are named as in the testbench
      - Serious
      - The pipeline capture register loads only after a pipeline read, and
        ring reads have their own capture register.
-     - ``ring`` (ring reads during traffic with random stalls)
+     - ``ring`` and ``stalls`` (ring reads during traffic with random
+       stalls)
    * - R2-3
      - A word with neither symbol present released every complete buffer,
        including the next burst's first symbol that the mapper had buffered
@@ -181,3 +183,19 @@ IDs R2 from the second. The testbench runs are named as in the testbench
      - Each FIFO end is held in reset until the other domain's view of every
        reset has been released, and the ring node retries meanwhile.
      - ``reset_core`` (4 ns pulse after a ``ring_clk`` edge)
+   * - T1
+     - A ring read of a table while the FFT left a group open waited for
+       ``stall_q`` to fall, which held for as long as the FFT stayed idle, so
+       the ring hung.
+     - Serious
+     - Ring accesses take any cycle in which the pipeline issues no read,
+       stalled cycles included.
+     - ``ring`` (table reads with a group held open)
+   * - T2
+     - A ``CONTROL`` write close to a start of symbol could apply to that
+       symbol or the next, and no test showed that a symbol never sees a
+       mixture.
+     - Minor
+     - No change to the design. The outcome is stated as order free in
+       *Interface*, section Enable.
+     - ``race``

@@ -278,10 +278,11 @@ the next group reads it again from pass 29. The buffer of B is never read by
 setup cycles. The packer writes only buffers that no frame reads, and it
 clears a buffer with zero writes only while neither the pipeline nor the
 packer uses it. A ring access of ``kern_a``, ``kern_b`` or ``desc`` is granted
-in a cycle in which the pipeline schedule has no read of that SRAM. This
-decision does not look at ``stall_q``, so the stall path stays short. During a
-long stall the frozen schedule can hold a read slot, and the ring access then
-waits for the stall to end. The transmit buffers are never accessed from the
+in a cycle in which the pipeline issues no read of that SRAM. A stalled
+cycle issues no pipeline read, so the ring is served during a stall too. This
+matters because stall cause 2 can hold for as long as the FFT leaves a group
+open, and ring commands must never wait for the FFT. The grant adds one gate
+between ``stall_q`` and each table SRAM's enable and address select. The transmit buffers are never accessed from the
 ring. A testbench assertion in each wrapper checks that the pipeline, the
 packer and the ring never meet on one SRAM in one cycle.
 
