@@ -1,0 +1,47 @@
+# Istres-ALIC functional mode
+
+# Clocks
+create_clock -name core_clk -period 889 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Scan shift and the reset-synchronizer bypass are off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/alic_common.sdc
+
+# FFT, adjacent
+set_input_delay {*}$core_reference -max 356 [get_ports -filter "direction == input" fft_*]
+set_input_delay {*}$core_reference -min 0 [get_ports -filter "direction == input" fft_*]
+set_output_delay {*}$core_reference -max 356 [get_ports fft_ready]
+set_output_delay {*}$core_reference -min 0 [get_ports fft_ready]
+
+# Equalizer
+set_input_delay {*}$core_reference -max 400 [get_ports eq_ready]
+set_input_delay {*}$core_reference -min 0 [get_ports eq_ready]
+set_output_delay {*}$core_reference -max 400 [get_ports -filter "direction == output" eq_*]
+set_output_delay {*}$core_reference -min 0 [get_ports -filter "direction == output" eq_*]
+
+# Mapper and timing word, across the die
+set_input_delay {*}$core_reference -max 489 [get_ports -filter "direction == input" {map_* tim_*}]
+set_input_delay {*}$core_reference -min 0 [get_ports -filter "direction == input" {map_* tim_*}]
+set_output_delay {*}$core_reference -max 489 [get_ports {map_ready tim_ready}]
+set_output_delay {*}$core_reference -min 0 [get_ports {map_ready tim_ready}]
+
+# Control ring
+set_input_delay {*}$ring_reference -max 5000 [get_ports ring_in_*]
+set_input_delay {*}$ring_reference -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_reference -max 5000 [get_ports ring_out_*]
+set_output_delay {*}$ring_reference -min 0 [get_ports ring_out_*]
+
+# Scan chains 0 to 6 on the core clock and 7 on the ring clock, at 40% of their clock
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_reference -max 356 $core_scan_in
+set_input_delay {*}$core_reference -min 0 $core_scan_in
+set_output_delay {*}$core_reference -max 356 $core_scan_out
+set_output_delay {*}$core_reference -min 0 $core_scan_out
+set_input_delay {*}$ring_reference -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_reference -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[7]}]

@@ -1,0 +1,169 @@
+# Floorplan check
+
+import os
+import re
+import sys
+
+import odb
+
+ASPECT_TOLERANCE = 0.005
+UTILIZATION_TOLERANCE = 0.01
+CLOCK_CORNER_UM = 10.0
+
+# Pin edges by port name, the rest go south
+PIN_SIDES = [
+    ("west", r"fft_"),
+    ("east", r"eq_"),
+    ("north", r"(map|tim)_"),
+]
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+        print(f"check_floorplan: FAIL {message}")
+    return condition
+
+
+def read_block(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db.getChip().getBlock()
+
+
+def area_um2(master, dbu):
+    return master.getWidth() * master.getHeight() / dbu**2
+
+
+def main():
+    results = os.environ["RESULTS_DIR"]
+    placed_path = os.environ["ALIC_CHECK_DB"]
+    utilization_target = float(os.environ["ALIC_UTILIZATION"])
+    aspect_target = float(os.environ["ALIC_ASPECT"])
+    channel = float(os.environ["ALIC_MACRO_CHANNEL"])
+    halo_x = float(os.environ["MACRO_ROWS_HALO_X"])
+    halo_y = float(os.environ["MACRO_ROWS_HALO_Y"])
+
+    print(f"check_floorplan: reading {placed_path}")
+    block = read_block(placed_path)
+    dbu = block.getDbUnitsPerMicron()
+    tech = block.getDb().getTech()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    um = lambda value: value / dbu
+
+    # Check die aspect and starting utilization
+    aspect = die.dx() / die.dy()
+    print(f"check_floorplan: die {um(die.dx()):.3f} x {um(die.dy()):.3f} um, aspect {aspect:.4f}")
+    check(abs(aspect - aspect_target) <= ASPECT_TOLERANCE * aspect_target, f"die aspect {aspect:.4f}, not {aspect_target}")
+    synthesized = read_block(os.path.join(results, "1_synth.odb"))
+    start_area = sum(area_um2(inst.getMaster(), dbu) for inst in synthesized.getInsts())
+    core_area = um(core.dx()) * um(core.dy())
+    starting = start_area / core_area
+    print(f"check_floorplan: starting utilization {starting:.4f} of the synthesized netlist")
+    check(abs(starting - utilization_target) <= UTILIZATION_TOLERANCE, f"starting utilization {starting:.4f}, not {utilization_target}")
+    placed_area = sum(area_um2(inst.getMaster(), dbu) for inst in block.getInsts())
+    print(f"check_floorplan: placed utilization {placed_area / core_area:.4f} with scan, taps and repair")
+
+    # Check macro orientation, pin edge, grid, halo and channel
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+    row_height = block.getRows()[0].getSite().getHeight()
+    legalized = all((inst.getLocation()[1] - core.yMin()) % row_height == 0 for inst in cells)
+    print(f"check_floorplan: cells {'are' if legalized else 'are not yet'} legalized")
+    check(len(macros) == 6, f"{len(macros)} macros, not 6")
+    grid = tech.getManufacturingGrid()
+    for macro in macros:
+        name = macro.getName()
+        box = macro.getBBox()
+        orient = macro.getOrient()
+        check(orient in ("R0", "MY"), f"{name} is {orient}, not R0 or MY")
+        check(macro.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{name} is not fixed")
+        check(box.xMin() % grid == 0 and box.yMin() % grid == 0, f"{name} is off the manufacturing grid")
+        check(core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin() and box.yMax() <= core.yMax(),
+              f"{name} is outside the core")
+        pin_x = [
+            shape.xMin() + shape.xMax()
+            for iterm in macro.getITerms()
+            if iterm.getSigType() not in ("POWER", "GROUND")
+            for shape in [iterm.getBBox()]
+        ]
+        check(min(pin_x) > box.xMin() + box.xMax(), f"{name} has signal pins off its east edge")
+
+        # Keep rows out of the halo, and cells too once they are legalized
+        left, right = box.xMin() - halo_x * dbu, box.xMax() + halo_x * dbu
+        bottom, top = box.yMin() - halo_y * dbu, box.yMax() + halo_y * dbu
+        overlapping = lambda other: other.xMax() > left and other.xMin() < right and other.yMax() > bottom and other.yMin() < top
+        rows = [row.getName() for row in block.getRows() if overlapping(row.getBBox())]
+        check(not rows, f"{len(rows)} rows inside the halo of {name}")
+        if legalized:
+            intruders = [inst.getName() for inst in cells if overlapping(inst.getBBox())]
+            check(not intruders, f"{len(intruders)} cells inside the halo of {name}, e.g. {intruders[:3]}")
+
+        # Leave a pin channel east of every macro
+        east = [other.getBBox().xMin() for other in macros
+                if other.getBBox().xMin() >= box.xMax() and other.getBBox().yMin() < box.yMax() and box.yMin() < other.getBBox().yMax()]
+        if east:
+            gap = um(min(east) - box.xMax())
+            check(gap >= channel - 1e-6, f"{name} has a pin channel of {gap:.3f} um, less than {channel} um")
+    print(f"check_floorplan: {len(macros)} macros checked")
+
+    # Check port edges, layers and the clock corner
+    sides_seen = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not check(boxes, f"port {name} is not placed"):
+            continue
+        box = boxes[0]
+        edges = {
+            "west": box.xMin() <= die.xMin(),
+            "east": box.xMax() >= die.xMax(),
+            "south": box.yMin() <= die.yMin(),
+            "north": box.yMax() >= die.yMax(),
+        }
+        side = next((side for side, pattern in PIN_SIDES if re.match(pattern, name)), "south")
+        check(edges[side], f"port {name} is not on the {side} edge")
+        level = box.getTechLayer().getRoutingLevel()
+        check(1 <= level <= 7, f"port {name} is on {box.getTechLayer().getName()}, above M7")
+        if name == "clk":
+            check(um(box.xMin() - die.xMin()) <= CLOCK_CORNER_UM and edges["south"], f"clk is not at the southwest corner")
+        sides_seen[side] = sides_seen.get(side, 0) + 1
+    print(f"check_floorplan: ports checked by edge {sides_seen}")
+
+    # Check signal layers and supply pins
+    for setting in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+        level = tech.findLayer(os.environ[setting]).getRoutingLevel()
+        check(1 <= level <= 7, f"{setting} is {os.environ[setting]}, outside M1 to M7")
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        if not check(net is not None, f"no {net_name} net"):
+            continue
+        layers = {wire.getTechLayer().getName() for swire in net.getSWires() for wire in swire.getWires() if not wire.isVia()}
+        check({"M8", "M9"} <= layers, f"{net_name} has no M8/M9 mesh, only {sorted(layers)}")
+        pins = {box.getTechLayer().getName() for bterm in net.getBTerms() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+        check(pins == {"M9"}, f"{net_name} pins are on {sorted(pins)}, not M9")
+    signal_layers = {
+        wire.getTechLayer().getName()
+        for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")
+        for swire in net.getSWires() for wire in swire.getWires()
+    }
+    check(all(tech.findLayer(layer).getRoutingLevel() <= 7 for layer in signal_layers), f"signal wires on {sorted(signal_layers)}")
+
+    # Check that only the reset synchronizers keep plain flops
+    plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF", inst.getMaster().getName())]
+    unexpected = [name for name in plain if not re.search(r"reset_(core|ring)\.(first|second)_stage", name)]
+    print(f"check_floorplan: {len(plain)} flops without scan")
+    check(not unexpected, f"{len(unexpected)} plain flops outside the reset synchronizers, e.g. {unexpected[:3]}")
+
+    if failures:
+        print(f"check_floorplan: FAIL, {len(failures)} problems")
+        sys.exit(1)
+    print("check_floorplan: PASS")
+
+
+main()
