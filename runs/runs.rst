@@ -1,0 +1,112 @@
+Flow runs
+=========
+
+.. image:: place.png
+   :width: 600
+
+Each run below was made with ``flow/run_stage.py`` on 7 threads, through
+placement with timing repair (database ``3_6_place_repair_timing.odb``).
+Clocks are ideal at this stage, so setup is read at the slow corner with
+OCV, uncertainty, scan flops and clock gates in place, and hold is given for
+reference only. Overflow and DRC counts belong to routing, which these runs
+did not reach. Every figure that involves an SRAM path rests on the
+typical-only SRAM views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 10 10 10 8 9 12 9
+
+   * - Run
+     - RTL and change
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Placed utilization
+     - Cells (logic / total)
+     - Runtime (min)
+   * - 1
+     - First full-size RTL, ABC speed script
+     - placement
+     - -137.7
+     - -164.7
+     - +0.2
+     - 56.8%
+     - 43,976 / 48,168
+     - 21.0
+   * - 2
+     - Commit d948f90 (registered frame setup, split lane product)
+     - placement
+     - -138.7
+     - -139.6
+     - +0.4
+     - 55.6%
+     - 35,953 / 40,115
+     - 19.5
+   * - 3
+     - As run 2, with the fft_ready cone region
+     - placement
+     - -55.4
+     - -55.4
+     - +0.7
+     - 55.6%
+     - 36,089 / 40,251
+     - 24.5
+   * - 4
+     - As run 3, with the ABC area script
+     - placement
+     - -64.1
+     - -64.1
+     - +0.6
+     - 55.5%
+     - 38,289 / 42,457
+     - 19.0
+   * - 5
+     - As run 4, with the dont-use list in every repair
+     - placement
+     - -59.1
+     - -59.1
+     - +0.6
+     - 55.5%
+     - 38,408 / 42,582
+     - 21.0
+
+In every run the only failing endpoint after repair was the ``fft_ready``
+output, which is described in *fft_ready port path*. The next worst endpoint
+had +1.4 ps in run 3 and +50.6 ps in run 5, so the area script, which also
+maps for delay, was kept from run 4 on for the margin it leaves to the clock
+tree. The SLVT share of logic cells was 13.5%, 5.7%, 5.6%, 19.8% and 22.5%,
+against the limit of 35%. The die of run 5 is 212.112 x 106.056 um
+(22,496 um2) with a starting utilization of 53.0%. After the last edits to
+comments, a rebuild of every stage repeated run 5 exactly, in 18.0 minutes.
+
+Worst path of each group in run 5, slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 16 12
+
+   * - Group
+     - Path
+     - Cells after the launch
+     - Slack (ps)
+   * - Ports
+     - ``fft_index[1]`` to ``fft_ready``
+     - 8 gates, 2 port buffers
+     - -59.1
+   * - SRAM input
+     - ``u_frame.pass[3]`` to ``u_kernel.kern_a.ram/ce_in``
+     - 11, 3 of them buffers
+     - +51.6
+   * - Stall
+     - ``u_stall.stall_q`` to ``u_kernel.kern_a.ram``
+     - 7, 3 of them buffers
+     - +199.6
+   * - Tap broadcast
+     - ``u_kernel.broadcast.q[2]`` to ``g_lane[4].u_lane.products`` bit 27
+     - 12, 2 of them buffers
+     - +179.4
+   * - SRAM read
+     - ``u_group.desc.ram/rd_out`` to ``u_frame.next_base_q[7]``
+     - 12
+     - +220.5
