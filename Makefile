@@ -5,10 +5,10 @@ SIGNOFF ?= signoff
 CONFIG = signoff/alic.toml
 RESULTS = build/flow/results/asap7/alic/base
 
-.PHONY: test model cases bench function synth floorplan global-place place early floorplan-check signoff views clean
+.PHONY: test model cases bench function four-state synth floorplan global-place place early floorplan-check clean
 
 # Continuous integration
-test: model cases function global-place early floorplan-check
+test: model cases function four-state global-place early floorplan-check
 
 # Reference model self-test
 model:
@@ -25,6 +25,10 @@ bench:
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+# No control output unknown after reset, in four-state simulation
+four-state:
+	tests/four_state/run.sh
 
 # Flow stages, rerun when their inputs' content changes
 synth floorplan global-place place:

@@ -156,7 +156,7 @@ module kernel_unit (
       case (state_q)
         IDLE: begin
           if (table_request) begin
-            state_q <= (table_write && target_desc) ? WRITE : READ;
+            state_q <= table_state_t'((table_write && target_desc) ? WRITE : READ);
           end
         end
         READ: begin
@@ -165,7 +165,7 @@ module kernel_unit (
           end
         end
         CAPTURE: begin
-          state_q <= table_write ? WRITE : DONE;
+          state_q <= table_state_t'(table_write ? WRITE : DONE);
         end
         WRITE: begin
           if (ring_access) begin
