@@ -47,7 +47,6 @@ module group_former (
   logic        member;
   (* keep *) logic [2:0] group_match;
   (* keep *) logic       slot_open;
-  logic [6:0]  slot_terms_q;
   logic        in_group;
   logic        ready_symbol;
   logic        ready_group;
@@ -70,8 +69,7 @@ module group_former (
   assign group_match[0] = fft_index[5:3] == open_group_q[2:0];
   assign group_match[1] = fft_index[8:6] == open_group_q[5:3];
   assign group_match[2] = fft_index[11:9] == open_group_q[8:6];
-  assign slot_open = |(slot_terms_q & {&fft_index[2:0], &fft_index[1:0], fft_index[2] & fft_index[0],
-                                       &fft_index[2:1], fft_index[0], fft_index[1], fft_index[2]});
+  assign slot_open = open_slots_q[fft_index[2:0]];
   assign in_group = &{group_match, slot_open};
 
   // Qualify the presented beat against the open group
@@ -95,26 +93,6 @@ module group_former (
       if (!member) begin
         tag_q <= tag_q + 2'd1;
       end
-    end
-  end
-
-  // Keep the open slots also as product terms of the index bits, so that the
-  // slot check on the fft_ready path needs no inverted input and no multiplexer.
-  // Terms, high to low: i2.i1.i0, i1.i0, i2.i0, i2.i1, i0, i1, i2.
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      slot_terms_q <= 7'd0;
-    end else if (accept) begin
-      case (fft_index[2:0])
-        3'd0: slot_terms_q <= 7'b0000111;
-        3'd1: slot_terms_q <= 7'b0000011;
-        3'd2: slot_terms_q <= 7'b0100001;
-        3'd3: slot_terms_q <= 7'b0000001;
-        3'd4: slot_terms_q <= 7'b0011000;
-        3'd5: slot_terms_q <= 7'b0001000;
-        3'd6: slot_terms_q <= 7'b1000000;
-        default: slot_terms_q <= 7'b0000000;
-      endcase
     end
   end
 
