@@ -12,8 +12,8 @@ the design itself is in *Specification*.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into
-``build/views/``.
+The views below are the hand-off set. They come from the routed block. The
+flow ends at detailed placement today, so none of them is built yet.
 
 .. list-table::
    :header-rows: 1

@@ -616,28 +616,29 @@ Die
 
    * - Quantity
      - Planned estimate
-     - First synthesis
-   * - Standard cells
+     - Measured, flow run 9
+   * - Standard cells after synthesis
      - 30,000 cells, 4,000 um\ :sup:`2`
-     - not yet entered
+     - 38,687 cells, 5,090 um\ :sup:`2`
    * - Macros (LEF outlines)
      - 5,969 um\ :sup:`2`
      - 5,969 um\ :sup:`2`
    * - Core at 53% utilization
      - 18,810 um\ :sup:`2`
-     - not yet entered
-   * - Core, width by height
+     - 21,095 um\ :sup:`2`
+   * - Die, width by height
      - 194 by 97 um
-     - not yet entered
+     - 212.1 by 106.1 um
 
-The figures in the last column come from the first synthesis run and are
-entered when it has been made. The macro area is fixed by the LEF outlines:
-three 16.72 by 84 um transmit buffers, two 16.72 by 42 um kernel SRAMs and one
-8.36 by 42 um descriptor SRAM. At the planned size the 84 um macros leave a
-strip of about 12 um (about 44 rows of 0.27 um) south of them, after their
-1.08 um halo. If the first synthesis makes the core much smaller, that strip becomes
-too narrow for the subcarrier path and the ring node, and the floorplan has to
-be revisited before the utilization is changed.
+The first synthesis (flow run 1) gave 40,687 cells. The measured column is
+the current RTL, and the die is sized from its synthesized netlist by the
+floorplan script at every run. After placement the block holds 42,608
+cells, of which 38,440 are logic and the rest taps and ties, against the
+requirement's estimate of 50,000 placed cells. The macro area is fixed by the
+LEF outlines: three 16.72 by 84 um transmit buffers, two 16.72 by 42 um kernel
+SRAMs and one 8.36 by 42 um descriptor SRAM. The 84 um macros leave a strip of
+about 18 um south of them for the subcarrier path and the ring node, after
+their 1.08 um halo.
 
 FIFO depths
 ~~~~~~~~~~~
@@ -805,33 +806,27 @@ the size estimate is corrected from the first synthesis instead.
 
 .. list-table:: Planned size
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 70 30
 
    * - Unit
      - Estimated cells
-     - First synthesis
    * - Lanes (8)
      - 18,000
-     - not yet entered
    * - Window and feed registers
      - 3,000
-     - not yet entered
    * - Subcarrier FIFO, round, subtract, output
      - 2,500
-     - not yet entered
    * - Group former, descriptor, kernel unit
      - 1,500
-     - not yet entered
    * - Transmit buffer and alignment
      - 1,500
-     - not yet entered
    * - Ring node, FIFOs, registers
      - 2,500
-     - not yet entered
    * - Stall, control, clock gates
      - 1,000
-     - not yet entered
 
-That is about 30,000 synthesized cells. Repair, hold and clock buffers added
-in placement bring the count toward 40,000, against the requirement's
-estimate of 50,000. No logic is added to reach a size.
+That is about 30,000 synthesized cells. The synthesized netlist has about
+38,700 cells instead (see *Die* above). Synthesis flattens the units, so the
+count is known for the whole block only. A synthesis of the transmit unit on
+its own gave about 3,500 cells against the 1,500 planned, mostly its capture
+registers. No logic is added to reach a size.

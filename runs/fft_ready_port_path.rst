@@ -84,3 +84,79 @@ of -45 ps is not reached by placement alone. The RTL of ``group_former`` must
 shorten the qualification, for example by comparing against a registered copy
 that is decoded a cycle ahead, or the interface timing of ``fft_ready`` must
 change.
+
+RTL changes
+-----------
+
+Two changes to ``group_former`` followed, each judged at placement with the
+flow settings unchanged.
+
+The first (runs 6 and 9) splits the group compare into three 3-bit parts,
+each kept as its own net, and combines the registered acceptance windows
+with ``core_reset`` ahead of the compare, so that only the last gates see the
+compare. The AND5 chain is gone and the worst path moves to the slot check,
+an 8-to-1 multiplexer of the registered slot mask by ``fft_index[2:0]``:
+
+.. code-block:: text
+
+   356.00  356.00 v input external delay
+    13.51  369.51 v fft_index[0] (in)
+    22.92  392.44 v input78/Y (BUFx12f_ASAP7_75t_SL)
+     9.64  402.07 ^ _40861_/Y (INVx11_ASAP7_75t_SL)
+    16.80  418.87 ^ _40869_/Y (AO21x1_ASAP7_75t_SL)
+    15.82  434.70 ^ _40870_/Y (AO21x1_ASAP7_75t_SL)
+    25.82  460.52 ^ _40873_/Y (AND3x1_ASAP7_75t_SL)
+    10.95  471.47 v _40874_/Y (AOI21x1_ASAP7_75t_SL)
+    16.79  488.26 ^ _48413_/Y (NAND2x1_ASAP7_75t_SL)
+     9.56  497.81 v _48419_/Y (NAND2x1_ASAP7_75t_SL)
+    20.72  518.53 ^ _48420_/Y (NAND2x1_ASAP7_75t_SL)
+    12.54  531.08 v _60029_/Y (INVx2_ASAP7_75t_SL)
+    23.60  554.68 v output255/Y (BUFx3_ASAP7_75t_SL)
+                  -49.13   slack (VIOLATED)
+
+The second (runs 7 and 8) kept the slot mask also as seven registered
+product terms of the index bits, so that the slot check needed no inverted
+input and no multiplexer. Synthesis then merged the windows into the last
+gates again (AND4, AO32, NAND2, INV), and the slack got worse:
+
+.. code-block:: text
+
+    32.42  418.92 v _41925_/Y (XNOR2x2_ASAP7_75t_SL)
+     9.86  428.79 ^ _41926_/Y (INVx1_ASAP7_75t_SL)
+    22.62  451.41 ^ _41929_/Y (AND3x1_ASAP7_75t_SL)
+    33.33  484.74 ^ _49052_/Y (AND4x1_ASAP7_75t_SL)
+    26.45  511.19 ^ _49058_/Y (AO32x1_ASAP7_75t_SL)
+    13.42  524.61 v _49059_/Y (NAND2x1_ASAP7_75t_SL)
+    14.08  538.69 ^ _49121_/Y (INVx2_ASAP7_75t_SL)
+    18.67  557.36 ^ output255/Y (BUFx6f_ASAP7_75t_SL)
+                  -52.59   slack (VIOLATED)
+
+The product terms were removed again, and the RTL of run 9 is the one kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 5
+     - Run 9
+     - Run 8
+   * - ``fft_ready`` slack (ps)
+     - -59.1
+     - -49.1
+     - -52.6
+   * - Logic between the port buffers (ps)
+     - 150
+     - 138.6
+     - 152.2
+
+Still open
+----------
+
+Three attempts (the placement region, the split compare, the product-term
+slot check) leave the path at -49.1 ps against the target of -45 ps and the
+sign-off bound of 0. About 40 ps of the 150 ps go to the two port buffers,
+and the slot multiplexer and the final OR with the windows take about 110 ps.
+What remains is either a qualification that needs fewer gates, for example
+dropping the slot check from ``fft_ready`` and handling a non-ascending beat
+of the open group after it is accepted, or a change to the port timing of
+``fft_ready`` in the specification. Neither has been tried.

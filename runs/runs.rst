@@ -70,6 +70,42 @@ typical-only SRAM views and is an estimate.
      - 55.5%
      - 38,408 / 42,582
      - 21.0
+   * - 6
+     - Run 5 with the group compare split in three 3-bit parts (variant ``ready``)
+     - placement
+     - -49.1
+     - -49.1
+     - +0.5
+     - 55.6%
+     - 38,440 / 42,608
+     - 20.0
+   * - 7
+     - Run 6 with the slot check as registered product terms (variant ``ready2``)
+     - placement
+     - -52.6
+     - -52.6
+     - +0.5
+     - 55.5%
+     - 38,313 / 42,481
+     - 17.8
+   * - 8
+     - Commit 1993243, the RTL of run 7
+     - placement
+     - -52.6
+     - -52.6
+     - +0.5
+     - 55.5%
+     - 38,313 / 42,481
+     - 20
+   * - 9
+     - The RTL of run 6 again, with the settings of run 8 (variant ``ready_mux``)
+     - placement
+     - -49.1
+     - -49.1
+     - +0.5
+     - 55.6%
+     - 38,440 / 42,608
+     - 20.4
 
 In every run the only failing endpoint after repair was the ``fft_ready``
 output, which is described in *fft_ready port path*. The next worst endpoint
