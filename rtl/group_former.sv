@@ -50,6 +50,7 @@ module group_former (
   logic        in_group;
   logic        ready_symbol;
   logic        ready_group;
+  (* keep *) logic ready_port;
   logic        accept;
   logic [7:0]  open_slots_q;
   logic [8:0]  open_group_q;
@@ -78,9 +79,11 @@ module group_former (
   // Combine the registered windows first, so that the compare meets only the last gates
   assign ready_symbol = ~core_reset & symbol_window;
   assign ready_group = ~core_reset & group_window;
-  assign fft_ready = ready_symbol | (~fft_sos & (ready_group | (~core_reset & in_group)));
+  assign ready_port = ready_symbol | (~fft_sos & (ready_group | (~core_reset & in_group)));
+  assign fft_ready = ready_port;
 
-  assign accept = fft_valid & fft_ready;
+  // Accept from its own copy of the qualification
+  assign accept = fft_valid & ~core_reset & (symbol_window | (~fft_sos & (group_window | in_group)));
   assign group_accept = accept & ~member;
 
   // Track the open group
