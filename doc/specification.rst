@@ -616,24 +616,24 @@ Die
 
    * - Quantity
      - Planned estimate
-     - Measured, flow run 9
+     - Measured, flow run 11
    * - Standard cells after synthesis
      - 30,000 cells, 4,000 um\ :sup:`2`
-     - 38,687 cells, 5,090 um\ :sup:`2`
+     - 38,601 cells, 5,100 um\ :sup:`2`
    * - Macros (LEF outlines)
      - 5,969 um\ :sup:`2`
      - 5,969 um\ :sup:`2`
    * - Core at 53% utilization
      - 18,810 um\ :sup:`2`
-     - 21,095 um\ :sup:`2`
+     - 21,151 um\ :sup:`2`
    * - Die, width by height
      - 194 by 97 um
      - 212.1 by 106.1 um
 
 The first synthesis (flow run 1) gave 40,687 cells. The measured column is
 the current RTL, and the die is sized from its synthesized netlist by the
-floorplan script at every run. After placement the block holds 42,608
-cells, of which 38,440 are logic and the rest taps and ties, against the
+floorplan script at every run. After placement the block holds 42,435
+cells, of which 38,261 are logic and the rest taps and ties, against the
 requirement's estimate of 50,000 placed cells. The macro area is fixed by the
 LEF outlines: three 16.72 by 84 um transmit buffers, two 16.72 by 42 um kernel
 SRAMs and one 8.36 by 42 um descriptor SRAM. The 84 um macros leave a strip of
@@ -826,7 +826,7 @@ the size estimate is corrected from the first synthesis instead.
      - 1,000
 
 That is about 30,000 synthesized cells. The synthesized netlist has about
-38,700 cells instead (see *Die* above). Synthesis flattens the units, so the
+38,600 cells instead (see *Die* above). Synthesis flattens the units, so the
 count is known for the whole block only. A synthesis of the transmit unit on
 its own gave about 3,500 cells against the 1,500 planned, mostly its capture
 registers. No logic is added to reach a size.

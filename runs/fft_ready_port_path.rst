@@ -149,14 +149,51 @@ The product terms were removed again, and the RTL of run 9 is the one kept.
      - 138.6
      - 152.2
 
+A gate of its own for the pin
+-----------------------------
+
+In run 10 the last NAND2 before the output buffer also drove the accept
+logic, with a slew of 54 ps. Run 11 computes ``accept`` from its own copy of
+the qualification and keeps the net in front of the pin (``ready_port``). The
+port path then reaches -43.7 ps, within the target of -45 ps for placement.
+The accept side got slower instead. Repair strung eight BUFx2 cells
+(``rebuffer2291`` to ``rebuffer2298``, 160 ps) on the branch into the open
+group registers, which now miss by up to 15.1 ps:
+
+.. code-block:: text
+
+    13.96  490.34 v _47798_/Y (NAND2x1_ASAP7_75t_SL)
+    16.35  506.69 ^ _47805_/Y (NAND2x1_ASAP7_75t_SL)
+    23.39  530.08 ^ rebuffer2298/Y (BUFx2_ASAP7_75t_L)
+    ...
+    20.87  690.13 ^ place1465/Y (BUFx2_ASAP7_75t_L)
+    60.77  750.90 ^ _47829_/Y (AND3x2_ASAP7_75t_L)
+    53.09  804.00 ^ place1458/Y (BUFx3_ASAP7_75t_L)
+    42.87  846.86 ^ _47848_/Y (AO21x1_ASAP7_75t_R)
+                  -15.06   slack (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10
+     - Run 11
+   * - ``fft_ready`` slack (ps)
+     - -49.1
+     - -43.7
+   * - Setup TNS (ps)
+     - -49.1
+     - -163.6
+   * - Failing endpoints
+     - 1
+     - 19
+
 Still open
 ----------
 
-Three attempts (the placement region, the split compare, the product-term
-slot check) leave the path at -49.1 ps against the target of -45 ps and the
-sign-off bound of 0. About 40 ps of the 150 ps go to the two port buffers,
-and the slot multiplexer and the final OR with the windows take about 110 ps.
-What remains is either a qualification that needs fewer gates, for example
-dropping the slot check from ``fft_ready`` and handling a non-ascending beat
-of the open group after it is accepted, or a change to the port timing of
-``fft_ready`` in the specification. Neither has been tried.
+Setup is not met at placement: the port path has -43.7 ps and the accept
+paths -15.1 ps, against the sign-off bound of 0. The buffer chain on the
+accept branch is a repair artifact and the next thing to remove, by taking
+the ``rebuffer`` cells out after repair and repairing again. Beyond that, the
+qualification itself can lose the slot check (handling a non-ascending beat
+of the open group after it is accepted). Neither has been tried.

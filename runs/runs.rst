@@ -106,9 +106,29 @@ typical-only SRAM views and is an estimate.
      - 55.6%
      - 38,440 / 42,608
      - 20.4
+   * - 10
+     - Commit a22fd4c, the RTL of run 9
+     - placement
+     - -49.1
+     - -49.1
+     - +0.5
+     - 55.6%
+     - 38,440 / 42,608
+     - 20
+   * - 11
+     - Run 10 with ``fft_ready`` driven by a gate of its own (variant ``ready3``)
+     - placement
+     - -43.7
+     - -163.6
+     - +0.4
+     - 55.5%
+     - 38,261 / 42,435
+     - 19.3
 
-In every run the only failing endpoint after repair was the ``fft_ready``
-output, which is described in *fft_ready port path*. The next worst endpoint
+In runs 1 to 10 the only failing endpoint after repair was the ``fft_ready``
+output, which is described in *fft_ready port path*. Run 10 repeated run 9
+exactly. In run 11 ``fft_ready`` is at -43.7 ps, and 18 register endpoints fed
+from the FFT inputs through the accept logic miss by up to 15.1 ps. The next worst endpoint
 had +1.4 ps in run 3 and +50.6 ps in run 5, so the area script, which also
 maps for delay, was kept from run 4 on for the margin it leaves to the clock
 tree. The SLVT share of logic cells was 13.5%, 5.7%, 5.6%, 19.8% and 22.5%,
@@ -146,3 +166,31 @@ Worst path of each group in run 5, slow corner:
      - ``u_group.desc.ram/rd_out`` to ``u_frame.next_base_q[7]``
      - 12
      - +220.5
+
+Worst path of each group in run 11, slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 12
+
+   * - Group
+     - Path
+     - Slack (ps)
+   * - Ports
+     - ``fft_index[0]`` to ``fft_ready``
+     - -43.7
+   * - FFT input to registers
+     - ``fft_index[1]`` to ``u_group.open_group_q[0]``
+     - -15.1
+   * - SRAM input
+     - ``u_control.u_core_registers.command_address[9]`` to ``u_kernel.kern_a.ram``
+     - +78.4
+   * - Stall
+     - ``u_stall.stall_q`` through its buffer tree
+     - +154.0
+   * - Tap broadcast
+     - ``u_kernel.broadcast.q[17]`` to the lane products
+     - +176.4
+   * - SRAM read
+     - ``u_group.desc.ram/rd_out`` to ``u_frame.next_base_q[8]``
+     - +213.4
