@@ -124,11 +124,21 @@ typical-only SRAM views and is an estimate.
      - 55.5%
      - 38,261 / 42,435
      - 19.3
+   * - 12
+     - Commit 8cf8540, the RTL of run 11
+     - placement
+     - -43.7
+     - -163.6
+     - +0.4
+     - 55.5%
+     - 38,261 / 42,435
+     - 20
 
 In runs 1 to 10 the only failing endpoint after repair was the ``fft_ready``
 output, which is described in *fft_ready port path*. Run 10 repeated run 9
-exactly. In run 11 ``fft_ready`` is at -43.7 ps, and 18 register endpoints fed
-from the FFT inputs through the accept logic miss by up to 15.1 ps. The next worst endpoint
+exactly, and run 12 repeated run 11. In run 11 ``fft_ready`` is at
+-43.7 ps, and 18 register endpoints fed from the FFT inputs through the
+accept logic miss by up to 15.1 ps. The next worst endpoint
 had +1.4 ps in run 3 and +50.6 ps in run 5, so the area script, which also
 maps for delay, was kept from run 4 on for the margin it leaves to the clock
 tree. The SLVT share of logic cells was 13.5%, 5.7%, 5.6%, 19.8% and 22.5%,
