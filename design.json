@@ -13,6 +13,7 @@
     "rtl/kernel_unit.sv",
     "rtl/lane.sv",
     "rtl/output_stage.sv",
+    "rtl/ready_qualifier.sv",
     "rtl/reset_control.sv",
     "rtl/reset_sync.sv",
     "rtl/ring_node.sv",

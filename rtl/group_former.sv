@@ -45,12 +45,8 @@ module group_former (
 );
 
   logic        member;
-  (* keep *) logic [2:0] group_match;
-  (* keep *) logic       slot_open;
   logic        in_group;
-  logic        ready_symbol;
-  logic        ready_group;
-  (* keep *) logic ready_port;
+  logic        accept_ready;
   logic        accept;
   logic [7:0]  open_slots_q;
   logic [8:0]  open_group_q;
@@ -65,25 +61,34 @@ module group_former (
   logic        last_valid_q;
   logic [11:0] last_index_q;
 
-  // Compare the group index in three parts, kept as separate nets so that the
-  // port-to-port path to fft_ready stays a shallow tree instead of a chain
-  assign group_match[0] = fft_index[5:3] == open_group_q[2:0];
-  assign group_match[1] = fft_index[8:6] == open_group_q[5:3];
-  assign group_match[2] = fft_index[11:9] == open_group_q[8:6];
-  assign slot_open = open_slots_q[fft_index[2:0]];
-  assign in_group = &{group_match, slot_open};
+  // Qualify the presented beat twice, in instances that synthesis keeps apart,
+  // so that the cell driving fft_ready has no load inside the block
+  ready_qualifier u_port_ready (
+    .core_reset    (core_reset),
+    .fft_index     (fft_index),
+    .fft_sos       (fft_sos),
+    .open_group    (open_group_q),
+    .open_slots    (open_slots_q),
+    .group_window  (group_window),
+    .symbol_window (symbol_window),
+    .in_group      (),
+    .ready         (fft_ready)
+  );
 
-  // Qualify the presented beat against the open group
+  ready_qualifier u_accept_ready (
+    .core_reset    (core_reset),
+    .fft_index     (fft_index),
+    .fft_sos       (fft_sos),
+    .open_group    (open_group_q),
+    .open_slots    (open_slots_q),
+    .group_window  (group_window),
+    .symbol_window (symbol_window),
+    .in_group      (in_group),
+    .ready         (accept_ready)
+  );
+
   assign member = ~fft_sos & in_group;
-
-  // Combine the registered windows first, so that the compare meets only the last gates
-  assign ready_symbol = ~core_reset & symbol_window;
-  assign ready_group = ~core_reset & group_window;
-  assign ready_port = ready_symbol | (~fft_sos & (ready_group | (~core_reset & in_group)));
-  assign fft_ready = ready_port;
-
-  // Accept from its own copy of the qualification
-  assign accept = fft_valid & ~core_reset & (symbol_window | (~fft_sos & (group_window | in_group)));
+  assign accept = fft_valid & accept_ready;
   assign group_accept = accept & ~member;
 
   // Track the open group
