@@ -94,6 +94,11 @@ combinationally in two ways:
 * A beat that starts a new group is accepted only once the acceptance window
   is open, from pass 26 of the running frame, or at once when no frame runs.
 
+The qualification is built twice, in two instances of one module
+(``ready_qualifier``) that synthesis keeps apart. One drives the
+``fft_ready`` pin and nothing else, and the other drives the accept logic,
+so the 150 ps port-to-port path carries no load inside the block.
+
 A beat that cannot start yet is therefore never accepted. The next group's
 descriptor and setup reads fall in passes 27 to 31 of the running frame, and
 its pass 0 follows pass 31 directly. The first beat of a new downstream symbol
@@ -158,8 +163,10 @@ the subcarrier path.
 The subcarrier FIFO holds each beat's I, Q, index and start flag (45 bits)
 from acceptance until its subtraction. A group's beats leave in cycles 41 to
 48, while the next group's beats arrive from cycle 32, so at most two groups
-(16 beats) are held at once. Four more entries cover the cycle by which the
-registered ``fft_ready`` follows the fill level, which gives 20 entries.
+(16 beats) are held at once, and with the head register at most 17 entries
+are in use. ``fft_ready`` has no term for the fill level, since the frame
+structure bounds it, and an RTL assertion checks the bound. The FIFO has 19
+storage entries and the head register, 20 in all.
 
 Global stall
 ------------
@@ -616,24 +623,24 @@ Die
 
    * - Quantity
      - Planned estimate
-     - Measured, flow run 11
+     - Measured, flow run 13
    * - Standard cells after synthesis
      - 30,000 cells, 4,000 um\ :sup:`2`
-     - 38,601 cells, 5,100 um\ :sup:`2`
+     - 38,727 cells, 5,096 um\ :sup:`2`
    * - Macros (LEF outlines)
      - 5,969 um\ :sup:`2`
      - 5,969 um\ :sup:`2`
    * - Core at 53% utilization
      - 18,810 um\ :sup:`2`
-     - 21,151 um\ :sup:`2`
+     - 21,139 um\ :sup:`2`
    * - Die, width by height
      - 194 by 97 um
-     - 212.1 by 106.1 um
+     - 212.5 by 106.3 um
 
 The first synthesis (flow run 1) gave 40,687 cells. The measured column is
 the current RTL, and the die is sized from its synthesized netlist by the
-floorplan script at every run. After placement the block holds 42,435
-cells, of which 38,261 are logic and the rest taps and ties, against the
+floorplan script at every run. After placement the block holds 42,515
+cells, of which 38,347 are logic and the rest taps and ties, against the
 requirement's estimate of 50,000 placed cells. The macro area is fixed by the
 LEF outlines: three 16.72 by 84 um transmit buffers, two 16.72 by 42 um kernel
 SRAMs and one 8.36 by 42 um descriptor SRAM. The 84 um macros leave a strip of
@@ -652,7 +659,7 @@ FIFO depths
      - Reason
    * - Subcarrier
      - 20
-     - Two groups of 8 beats, plus 4 for the registered ``fft_ready`` (see
+     - Two groups of 8 beats and the head register, at most 17 in use (see
        Pipeline and latency)
    * - Timing word
      - 4
@@ -749,8 +756,8 @@ views. Sign-off adds a 5% derate on the remaining cells and wires.
    * - ``fft_index`` to ``fft_ready``
      - Port to port
      - 150 ps
-     - 889 - 356 - 356 - 27. The 9-bit match, the 3-bit compare and two
-       gates take about 130 ps of cells, so the pins and logic sit together
+     - 889 - 356 - 356 - 27. In flow run 13 the port buffers took 50 ps
+       and the match 120 ps, so this path is still 31.6 ps short
    * - Clock crossings
      - Gray pointers, FIFO entries, reset views
      - 889 ps
@@ -826,7 +833,7 @@ the size estimate is corrected from the first synthesis instead.
      - 1,000
 
 That is about 30,000 synthesized cells. The synthesized netlist has about
-38,600 cells instead (see *Die* above). Synthesis flattens the units, so the
+38,700 cells instead (see *Die* above). Synthesis flattens the units, so the
 count is known for the whole block only. A synthesis of the transmit unit on
 its own gave about 3,500 cells against the 1,500 planned, mostly its capture
 registers. No logic is added to reach a size.

@@ -149,16 +149,18 @@ The product terms were removed again, and the RTL of run 9 is the one kept.
      - 138.6
      - 152.2
 
-A gate of its own for the pin
------------------------------
+A separate accept copy
+----------------------
 
 In run 10 the last NAND2 before the output buffer also drove the accept
 logic, with a slew of 54 ps. Run 11 computes ``accept`` from its own copy of
-the qualification and keeps the net in front of the pin (``ready_port``). The
-port path then reaches -43.7 ps, within the target of -45 ps for placement.
-The accept side got slower instead. Repair strung eight BUFx2 cells
-(``rebuffer2291`` to ``rebuffer2298``, 160 ps) on the branch into the open
-group registers, which now miss by up to 15.1 ps:
+the qualification. Synthesis merged the two copies again in their first
+gates, and the gate in front of the pin buffer (an AND2) still had a second
+load, but the end of the path mapped to NAND2, NAND2 and AND2 in place of
+three NAND2 and an inverter, and the port path reached -43.7 ps. The accept
+side got slower instead. Repair strung eight BUFx2 cells (``rebuffer2291`` to
+``rebuffer2298``, 160 ps) on the branch into the open group registers, which
+then missed by up to 15.1 ps:
 
 .. code-block:: text
 
@@ -188,12 +190,58 @@ group registers, which now miss by up to 15.1 ps:
      - 1
      - 19
 
+Two kept qualifiers
+-------------------
+
+In run 11 synthesis still shared the first gates of the two copies, and the
+gate in front of the pin kept a second load. Run 13 puts the qualification in
+a module of its own, ``ready_qualifier``, instantiated twice, and keeps both
+instances apart in synthesis (``SYNTH_KEEP_MODULES``). The port instance
+drives the pin buffer alone, and the accept paths need no buffer chain:
+
+.. code-block:: text
+
+   356.00  356.00 ^ input external delay
+    11.18  367.18 ^ fft_index[7] (in)
+    21.11  388.30 ^ input89/Y (BUFx3_ASAP7_75t_SL)
+    33.82  422.11 v u_group.u_port_ready/_64_/Y (XNOR2x2_ASAP7_75t_SL)
+    14.86  436.98 ^ u_group.u_port_ready/_66_/Y (NAND2x1_ASAP7_75t_SL)
+    15.05  452.03 v u_group.u_port_ready/_70_/Y (NOR2x1_ASAP7_75t_SL)
+    19.23  471.26 ^ u_group.u_port_ready/_78_/Y (NAND3x1_ASAP7_75t_SL)
+    10.25  481.51 v u_group.u_port_ready/_83_/Y (OAI21x1_ASAP7_75t_SL)
+    14.83  496.34 ^ u_group.u_port_ready/_84_/Y (NAND2x1_ASAP7_75t_SL)
+    12.17  508.51 v u_group.u_port_ready/_85_/Y (AOI21x1_ASAP7_75t_SL)
+    28.48  536.99 v output257/Y (BUFx3_ASAP7_75t_SL)
+                  -31.60   slack (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12
+     - Run 13
+   * - ``fft_ready`` slack (ps)
+     - -43.7
+     - -31.6
+   * - Setup TNS (ps)
+     - -163.6
+     - -31.6
+   * - Failing endpoints
+     - 19
+     - 1
+   * - Next worst endpoint (ps)
+     - -15.1
+     - +21.0
+
 Still open
 ----------
 
-Setup is not met at placement: the port path has -43.7 ps and the accept
-paths -15.1 ps, against the sign-off bound of 0. The buffer chain on the
-accept branch is a repair artifact and the next thing to remove, by taking
-the ``rebuffer`` cells out after repair and repairing again. Beyond that, the
-qualification itself can lose the slot check (handling a non-ascending beat
-of the open group after it is accepted). Neither has been tried.
+Setup is not met at placement: the port path has -31.6 ps against the
+sign-off bound of 0, after five attempts (the placement region, the split
+compare, the product-term slot check, a separate accept copy, and the kept
+qualifiers). The match takes 120 ps of seven gates and the two port buffers
+about 50 ps. What remains is a qualification with fewer gates, for example
+one without the slot check, which would then handle a non-ascending beat of
+the open group after it is accepted, or faster cells on this one path once
+the clock tree and hold repair show how much margin the rest of the block
+keeps. Neither has been tried.

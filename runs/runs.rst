@@ -133,12 +133,22 @@ typical-only SRAM views and is an estimate.
      - 55.5%
      - 38,261 / 42,435
      - 20
+   * - 13
+     - Run 12 with the qualification in two kept ``ready_qualifier`` instances (variant ``ready4``)
+     - placement
+     - -31.6
+     - -31.6
+     - +0.6
+     - 55.5%
+     - 38,347 / 42,515
+     - 21
 
 In runs 1 to 10 the only failing endpoint after repair was the ``fft_ready``
 output, which is described in *fft_ready port path*. Run 10 repeated run 9
 exactly, and run 12 repeated run 11. In run 11 ``fft_ready`` is at
 -43.7 ps, and 18 register endpoints fed from the FFT inputs through the
-accept logic miss by up to 15.1 ps. The next worst endpoint
+accept logic miss by up to 15.1 ps. In run 13 ``fft_ready`` is again the
+only failing endpoint, at -31.6 ps, and the next worst has +21.0 ps. The next worst endpoint
 had +1.4 ps in run 3 and +50.6 ps in run 5, so the area script, which also
 maps for delay, was kept from run 4 on for the margin it leaves to the clock
 tree. The SLVT share of logic cells was 13.5%, 5.7%, 5.6%, 19.8% and 22.5%,
@@ -204,3 +214,31 @@ Worst path of each group in run 11, slow corner:
    * - SRAM read
      - ``u_group.desc.ram/rd_out`` to ``u_frame.next_base_q[8]``
      - +213.4
+
+Worst path of each group in run 13, slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 12
+
+   * - Group
+     - Path
+     - Slack (ps)
+   * - Ports
+     - ``fft_index[7]`` to ``fft_ready``
+     - -31.6
+   * - FFT input to registers
+     - FFT input to ``u_group.setup_tag[1]``
+     - +21.0
+   * - SRAM input
+     - ``u_frame.step[0]`` to ``u_transmit.tx0.ram``
+     - +95.4
+   * - Tap broadcast
+     - ``u_kernel.broadcast.q[15]`` to the lane products
+     - +173.8
+   * - Stall
+     - ``u_stall.stall_q`` through its buffer tree
+     - +176.7
+   * - SRAM read
+     - ``u_group.desc.ram/rd_out`` to ``u_frame.next_base_q[6]``
+     - +212.7

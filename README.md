@@ -9,32 +9,32 @@ block `alic` is hardened flat on ASAP7 at 1.125 GHz (889 ps) with six SRAM
 macros, eight multiply-accumulate lanes, a global stall and a control ring
 node on its own 100 MHz clock.
 
-![Placed alic, flow run 11](runs/place.png)
+![Placed alic, flow run 13](runs/place.png)
 
-The picture shows the placed block of flow run 11: the descriptor SRAM at the west
+The picture shows the placed block of flow run 13: the descriptor SRAM at the west
 edge, the two kernel SRAMs stacked and the three transmit buffers side by
 side in the west half, all with their pins facing east, and the logic in the
 east half.
 
 ## Targets and results
 
-Figures come from the RTL, constraints and flow of commit 8cf8540 (flow run 11 used the same files). The design is not signed off: the
+Figures come from the RTL, constraints and flow of commit f4ff27e (flow run 13 used the same files, with the kept modules set on the command line). The design is not signed off: the
 back end (clock tree, routing, GDS) and the full sign-off run have not been
 made yet, so every timing figure below is from placement with ideal clocks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup WNS at SS after placement | at least -45 ps (5% of 889 ps) before routing, 0 at sign-off | -43.7 ps on `fft_index` to `fft_ready`, TNS -163.6 ps (19 endpoints) | flow run 11 |
+| Core clock, setup WNS at SS after placement | at least -45 ps (5% of 889 ps) before routing, 0 at sign-off | -31.6 ps, only `fft_index` to `fft_ready`; next worst +21.0 ps | flow run 13 |
 | Throughput, 3,840 subcarriers | at most 15,360 cycles | 15,335 cycles | bench `workload` |
 | Latency, input to output | at most 44 cycles | 42 cycles | bench `workload`, `gaps` |
 | Lanes | 6 to 12 | 8 | bench `workload` |
 | Random stalls on every interface | output identical to the unstalled run | identical | bench `stalls` (two seeds) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `make function` |
 | Line and branch coverage | 90% | 100%, 100% | `make function` |
-| Cells | planned 50,000 placed | 38,601 synthesized, 42,435 placed | flow run 11 |
-| Die | 2:1, 53% starting utilization | 212.1 x 106.1 um, 53.0% | flow run 11 |
-| SLVT share of cells | at most 35% | 23.2% of logic cells | flow run 11 |
-| Stall and broadcast nets, setup at SS | met without exceptions | +154.0 ps and +176.4 ps | flow run 11 |
+| Cells | planned 50,000 placed | 38,727 synthesized, 42,515 placed | flow run 13 |
+| Die | 2:1, 53% starting utilization | 212.5 x 106.3 um, 53.0% | flow run 13 |
+| SLVT share of cells | at most 35% | 19.7% of logic cells | flow run 13 |
+| Stall and broadcast nets, setup at SS | met without exceptions | +176.7 ps and +173.8 ps | flow run 13 |
 | Clock insertion delay and skew | 350 ps, 80 ps | not measured, no clock tree yet | |
 | Static IR drop per rail | 3% | not measured | |
 | Hold at FF | met | not measured, no clock tree yet | |
@@ -49,10 +49,9 @@ and power grid.
 
 Open, listed in `signoff/pending`:
 - Placed setup at the slow corner is within the 5% allowed before routing
-  but not met: -43.7 ps on the port-to-port path `fft_index` to `fft_ready`,
-  which has 150 ps (889 - 356 - 356 - 27), and up to -15.1 ps on 18 paths from
-  the FFT inputs into the group former's registers, behind a chain of repair
-  buffers. Four attempts are recorded in runs/fft_ready_port_path.rst.
+  but not met: -31.6 ps on the port-to-port path `fft_index` to `fft_ready`,
+  which has 150 ps (889 - 356 - 356 - 27). Every other endpoint has at least
+  +21.0 ps. Five attempts are recorded in runs/fft_ready_port_path.rst.
 - Scan chain stitching and the scan shift simulation, clock tree, routing,
   GDS, the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and the whole
   sign-off run. None of them has been made, so the design is not signed off.
