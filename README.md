@@ -45,7 +45,7 @@ made yet, so every timing figure below is from placement with ideal clocks.
 Closed: the specification (doc/), the reference model, the full-size RTL, the
 self-checking testbench with its eleven runs, mutants and coverage, the
 constraints of both modes, and the flow through placement with the floorplan
-and power grid.
+and power grid. RTL freeze has not been declared.
 
 Open, listed in `signoff/pending`:
 - Placed setup at the slow corner is within the 5% allowed before routing
@@ -78,12 +78,11 @@ hash of each stage's RTL, constraints, settings and scripts).
 
 ## Verification
 
-The project needs the sign-off command `signoff` installed on the machine:
-only its verdict SIGNOFF PASS signs the design off. The checks that it makes
-are not repeated here. The project's own checks are the four-state reset
-simulation (tests/four_state/), the floorplan and constraint checks of the
-flow (flow/check_floorplan.py, flow/check_constraints.tcl), and the
-reference model's self-test.
+Only the verdict SIGNOFF PASS of `signoff` signs the design off, and the
+checks that it makes are not repeated here. The project's own checks are the
+four-state reset simulation (tests/four_state/), the floorplan and constraint
+checks of the flow (flow/check_floorplan.py, flow/check_constraints.tcl), and
+the reference model's self-test.
 
 The testbench (tb/alic_tb.sv) is self-checking against vectors that the
 reference model (model/) writes into tests/cases/. Its runs and what each
@@ -97,19 +96,6 @@ survive and are within the bar:
 | stall cause 2 tag logic (three mutants: the tag compare, `next_tag_q`, the `combine_tag_q` hold) | cause 2 is only high while no frame runs, so no output changes |
 | packer buffer choice among uncleared buffers | only `map_ready` timing moves, which the interface leaves free |
 
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| doc/ | specification, interface, design review, integration notes |
-| rtl/ | SystemVerilog, one module per file |
-| model/ | reference model and the case generator |
-| tb/, tests/cases/ | testbench and its generated vectors |
-| constraints/ | SDC of the func and shift modes |
-| flow/ | flow settings, floorplan, power grid, scan swap, checks |
-| signoff/ | sign-off configuration, locked limits, pending list |
-| runs/ | table of flow runs and the records of runs that decided something |
-
 Other weaknesses found so far:
 - With the kit's four-state SRAM models, beats sent before any descriptor is
   written leave `eq_i` and `eq_q` unknown in simulation, because the unknown
@@ -118,4 +104,19 @@ Other weaknesses found so far:
 - The four-state check misses a lost reset on a register that settles from
   known inputs during the reset cycles (runs/four_state_check.rst).
 - Stall cause 2 never changes an output, because lane results are selected by
-  the index of the FIFO head. It is kept because the stall plan names it.
+  the index of the FIFO head. It is kept because the specification's global
+  stall names it.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| doc/ | specification, interface, design review, integration notes |
+| rtl/ | SystemVerilog, one module per file |
+| model/ | reference model and the case generator |
+| tb/, tests/cases/ | testbench and its generated vectors |
+| tests/four_state/ | four-state reset check (Icarus) |
+| constraints/ | SDC of the func and shift modes |
+| flow/ | flow settings, floorplan, power grid, scan swap, checks |
+| signoff/ | sign-off configuration, locked limits, pending list |
+| runs/ | table of flow runs and the records of runs that decided something |
