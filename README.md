@@ -57,7 +57,7 @@ Open, listed in `signoff/pending`:
   sign-off run. None of them has been made, so the design is not signed off.
 
 The CI (`.ci/run`, which runs `make test`) passed from a clean clone with an
-empty HOME at commit 434360f, in about 20 minutes.
+empty HOME at commit 7ed816a, in 15 minutes.
 
 Known weaknesses of the verification are listed under *Verification* below.
 
