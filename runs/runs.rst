@@ -142,10 +142,19 @@ typical-only SRAM views and is an estimate.
      - 55.5%
      - 38,347 / 42,515
      - 21
+   * - 14
+     - Commit f4ff27e, the RTL of run 13 with the kept modules in flow/config.mk
+     - placement
+     - -31.6
+     - -31.6
+     - +0.6
+     - 55.5%
+     - 38,347 / 42,515
+     - 15.7
 
 In runs 1 to 10 the only failing endpoint after repair was the ``fft_ready``
 output, which is described in *fft_ready port path*. Run 10 repeated run 9
-exactly, and run 12 repeated run 11. In run 11 ``fft_ready`` is at
+exactly, run 12 repeated run 11, and run 14 repeated run 13. In run 11 ``fft_ready`` is at
 -43.7 ps, and 18 register endpoints fed from the FFT inputs through the
 accept logic miss by up to 15.1 ps. In run 13 ``fft_ready`` is again the
 only failing endpoint, at -31.6 ps, and the next worst has +21.0 ps. The next worst endpoint

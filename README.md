@@ -18,7 +18,7 @@ east half.
 
 ## Targets and results
 
-Figures come from the RTL, constraints and flow of commit f4ff27e (flow run 13 used the same files, with the kept modules set on the command line). The design is not signed off: the
+Figures come from the RTL, constraints and flow of commit f4ff27e (flow run 13, repeated exactly by run 14 on the committed files). The design is not signed off: the
 back end (clock tree, routing, GDS) and the full sign-off run have not been
 made yet, so every timing figure below is from placement with ideal clocks.
 
