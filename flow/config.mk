@@ -62,3 +62,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/dont_use.tcl
+
+# Scan stitching and the clock tree
+# The tree starts from the stitched database (flow/scan_stitch.tcl). Its repair runs in POST_CTS_TCL, once the
+# constraints are read again with the tree built, so that port budgets count from the registers' mean arrival.
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
