@@ -83,12 +83,18 @@ the spread of late arrivals from widening, found only two buffers to remove and
 gained 3 ps, because the latest pins share their delay buffers with early ones.
 It was not kept.
 
+A routing trial then kept the clock nets on M5 to M7 at global routing, so
+that the routed tree would match its M5 estimate. It made the tree slower: the
+latest register arrival at global routing rose from 452 ps to 506 ps, because
+every sink now climbs a via stack to M5, and the setup TNS grew from -36.5 ps
+to -88.7 ps. It was dropped.
+
 Outcome
 -------
 
-The flow keeps trial A, with the clock nets routed on M5 to M7 so that the
-routed tree stays close to its M5 estimate. The insertion delay stays on the
-pending list with the figure of the routed run. What limits it is the path
-from the corner to the root and the nine levels of the gated branches. A tree
-of our own with fewer levels (a trunk from the corner to the gated branches
-and clock gates that drive their flops directly) is the next attempt.
+The flow keeps trial A with the router free to choose the clock layers. The
+insertion delay stays on the pending list with the figure of the routed run.
+What limits it is the path from the corner to the root and the nine levels of
+the gated branches. A tree of our own with fewer levels (a trunk from the
+corner to the gated branches, and clock gates that drive their flops directly)
+is the next attempt.
