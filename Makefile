@@ -63,11 +63,12 @@ scan-flush:
 
 # Insertion delay and skew at the slow and fast corners, on the routed database
 clock-tree:
-	ALIC_CHECK_DB=$(RESULTS)/6_final.odb ALIC_SPEF=$(RESULTS)/6_final.spef openroad -exit -no_init -threads 7 flow/check_clock_tree.tcl
+	ALIC_CHECK_DB=$(RESULTS)/6_final.odb ALIC_SPEF_SLOW=$(RESULTS)/6_final.spef ALIC_SPEF_FAST=$(RESULTS)/6_final.spef \
+	  ALIC_REPORT=build/flow/reports/asap7/alic/base/6_clock_tree.rpt openroad -exit -no_init -threads 7 flow/check_clock_tree.tcl
 
 # Outline, utilization, pin sides, layers, SLVT share and chains on the routed database
 layout-check:
-	$(PYTHON) flow/run_stage.py check --on 6_final.odb
+	ALIC_SCAN_CHAINS=build/flow/reports/asap7/alic/base/scan_chains.txt $(PYTHON) flow/run_stage.py check --on 6_final.odb
 
 # Hand-off views of the routed block
 # Each corner's timing view is written in a session of its own, because with both corners loaded the fast view

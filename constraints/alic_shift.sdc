@@ -10,6 +10,11 @@ set_case_analysis 1 [get_ports test_mode]
 
 source constraints/alic_common.sdc
 
+# Reset pins in shift
+# The tester holds both resets released while it shifts, so shift mode times the chains with them inactive.
+# Functional mode times the resets.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
 # Core ports, 40% of the shift period
 set core_inputs [get_ports -filter "direction == input" {fft_* eq_* map_* tim_*}]
 set core_outputs [get_ports -filter "direction == output" {fft_* eq_* map_* tim_*}]

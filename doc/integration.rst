@@ -12,8 +12,9 @@ the design itself is in *Specification*.
 Hand-off views
 --------------
 
-The views below are the hand-off set. They come from the routed block. The
-flow ends at detailed placement today, so none of them is built yet.
+``make views`` writes the hand-off set into ``build/views/`` from the routed
+block. Each timing view is written in an OpenROAD session of its own, because
+with both corners loaded the fast view takes the slow clock-to-output delays.
 
 .. list-table::
    :header-rows: 1
@@ -23,23 +24,28 @@ flow ends at detailed placement today, so none of them is built yet.
      - File
      - Note
    * - Layout
-     - ``alic.gds``
-     - Routed block with the SRAM macros
+     - ``6_final.gds``
+     - Routed block, with the SRAM macros as black boxes of their LEF
    * - Abstract
      - ``alic.lef``
-     - Pins on M4 and M5 at the edges, supply pins on M9
+     - Signal pins on M4 and M5 at the edges, supply pins on M9
    * - Timing models
-     - ``alic_ss.lib``, ``alic_ff.lib``
-     - SS (0.63 V, 100 C) for setup, FF for hold
+     - ``alic_slow.lib``, ``alic_fast.lib``
+     - SS for setup, FF for hold, both from the functional constraints
    * - Netlist
-     - ``alic.v``
+     - ``6_final.v``
      - Final netlist with scan
    * - Parasitics
-     - ``alic.spef``
-     - Extracted from the routed block
+     - ``6_final.spef``
+     - Extracted from the routed block with the kit's one set of RC rules
    * - Constraints
-     - ``alic_func.sdc``, ``alic_shift.sdc``
-     - One file per mode
+     - ``6_final.sdc``
+     - The flow's constraints with the tree built. The sign-off modes are
+       ``constraints/alic_func.sdc`` and ``constraints/alic_shift.sdc``
+
+The timing models count the board driver of the functional constraints
+(``BUFx2_ASAP7_75t_R``) into every input arc, about 25 ps. Hold at the chip
+level therefore reads slightly better from the models than from flat timing.
 
 The Python reference model in ``model/`` and the run records in ``runs/``
 are part of the hand-off too.

@@ -13,6 +13,10 @@ block is hardened flat on ASAP7 at 1.125 GHz (889 ps) with its six SRAM
 macros. Everything that can be seen at the ports and registers is specified in
 *Interface*, and this page describes how the design meets it.
 
+The RTL is frozen at the content of rtl/ in commit f4ff27e. From then on, a
+change to the RTL needs a reason from a report, a review or a failing test,
+and that reason is recorded in *Design review*.
+
 Arithmetic
 ----------
 
@@ -502,7 +506,14 @@ The flops of the reset synchronizers are the only flops without scan.
 ``test_mode`` bypasses them, so that the reset pins act directly in test.
 Clock gates are wrappers around ``ICGx1_ASAP7_75t_R`` (or a larger ICG by
 load), with ``SE`` on ``scan_en``, so every gate passes the clock during
-shift. The SRAMs are not scanned.
+shift. The flow swaps each gate for its LVT twin, like the rest of the clock
+tree. The SRAMs are not scanned.
+
+The chains are stitched after placement. The flops of each clock are split
+into equal strips across the die, one strip per chain, and each strip is
+walked in bands of eight rows, alternately east and west. A chain never ends
+on the first stage of a synchronizer, whose only load must be its second
+stage. Every scan output keeps a buffer at its pin.
 
 Floorplan and clocking
 ----------------------
@@ -575,15 +586,20 @@ resets and the combinational qualification of ``fft_ready``. The
 ``fft_index``, ``fft_sos`` and ``fft_ready`` pins are placed together, with
 their logic beside them.
 
-The clock tree is built in LVT cells with a non-default rule on M5 and M6,
-from a root at the southwest corner. Insertion delay must stay at most 350 ps
-and skew at most 80 ps. The trunk to the farthest registers on the east edge
-is about 280 um, which costs about 150 ps of buffered M5. About 110 ps of
-branch buffers leave about 90 ps below each clock gate. An ICGx1 driving 16
-flops (about 11.5 fF with local wire) switches in about 75 ps at SS with a
-40 ps input slew, while 32 flops take about 135 ps. An ICGx1 therefore drives
-at most 16 flops, and larger banks take an ICGx2 to ICGx4 by load. The SRAM
-clock pins hang on the register tree, at the same latency as the flops.
+The clock tree is built in LVT cells (BUFx12 and the LVT twins of the clock
+gates) from the ``clk`` pin at the southwest corner. Its root nets carry the
+tree builder's double-spacing rule. Insertion delay must stay at most 350 ps
+and skew at most 80 ps over every register and SRAM clock pin. The plan
+assumed a trunk of about 150 ps of buffered M5 to the farthest registers and
+about 110 ps of branch buffers, which leaves about 90 ps below each clock
+gate. An ICGx1 driving 16 flops (about 11.5 fF with local wire) switches in
+about 75 ps at SS with a 40 ps input slew, while 32 flops take about 135 ps.
+An ICGx1 therefore drives at most 16 flops, and larger banks take an ICGx2 to
+ICGx4 by load. The SRAM clock pins are taken off the tree while it is built
+and then hang on the nearest leaf of the register tree, at the latency of the
+flops. The tree that the flow builds today misses the insertion delay and the
+skew at SS. The figures and the cause are in the run record *Clock tree
+insertion delay*.
 ``ring_clk`` has a small tree of its own at the ring node.
 
 Power grid

@@ -9,6 +9,8 @@ import odb
 ASPECT_TOLERANCE = 0.005
 UTILIZATION_TOLERANCE = 0.01
 CLOCK_CORNER_UM = 10.0
+SLVT_SHARE_LIMIT = 0.35
+CHAIN_CLOCKS = ["clk"] * 7 + ["ring_clk"]
 
 # Pin edges by port name, the rest go south
 PIN_SIDES = [
@@ -35,6 +37,98 @@ def read_block(path):
 
 def area_um2(master, dbu):
     return master.getWidth() * master.getHeight() / dbu**2
+
+
+def wire_layers(wire):
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.TECH_VIA:
+            layers.add(decoder.getTechVia().getTopLayer())
+        elif opcode == odb.dbWireDecoder.VIA:
+            layers.add(decoder.getVia().getTopLayer())
+        elif decoder.getLayer() is not None:
+            layers.add(decoder.getLayer())
+        opcode = decoder.next()
+    return layers
+
+
+def clock_port(iterm, ports):
+    # Walk back through buffers, inverters and clock gates to the port
+    start = iterm.getNet()
+    if start is None:
+        return ""
+    if start.getId() in ports:
+        return ports[start.getId()]
+    net = start
+    port = ""
+    for _ in range(64):
+        bterms = net.getBTerms()
+        if bterms:
+            port = bterms[0].getName()
+            break
+        driver = next((other for other in net.getITerms() if other.isOutputSignal()), None)
+        if driver is None:
+            break
+        inst = driver.getInst()
+        source = inst.findITerm("CLK") or inst.findITerm("A")
+        if source is None or source.getNet() is None:
+            break
+        net = source.getNet()
+    ports[start.getId()] = port
+    return port
+
+
+def check_chains(block, path):
+    print(f"check_floorplan: reading scan chains from {path}")
+    if not check(os.path.isfile(path), f"no scan chain file {path}"):
+        return
+    chains = {}
+    clocks = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = re.fullmatch(r"(\d+) (\d+) (\S+) (\S+)", line.strip())
+            if not check(fields, f"{path} line {number} is not 'chain position flop clock': {line.strip()}"):
+                continue
+            chain, position, flop, clock = int(fields[1]), int(fields[2]), fields[3], fields[4]
+            chains.setdefault(chain, []).append((position, flop))
+            clocks.setdefault(chain, set()).add(clock)
+
+    # Check chain count, clocks and order
+    check(sorted(chains) == list(range(len(CHAIN_CLOCKS))), f"chains {sorted(chains)}, not 0 to {len(CHAIN_CLOCKS) - 1}")
+    for chain, entries in sorted(chains.items()):
+        positions = [position for position, flop in entries]
+        check(positions == list(range(len(entries))), f"chain {chain} positions do not run from 0 to {len(entries) - 1}")
+        if chain < len(CHAIN_CLOCKS):
+            check(clocks[chain] == {CHAIN_CLOCKS[chain]}, f"chain {chain} is on {sorted(clocks[chain])}, not {CHAIN_CLOCKS[chain]}")
+        last = max(entries)[1]
+        check("first_stage" not in last, f"chain {chain} ends on the synchronizer first stage {last}")
+        print(f"check_floorplan: chain {chain} on {'/'.join(sorted(clocks[chain]))}, {len(entries)} flops")
+
+    # Check that every scan flop is in exactly one chain, on its own clock
+    scan_flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    listed = {}
+    for chain, entries in chains.items():
+        for position, flop in entries:
+            listed.setdefault(flop, []).append(chain)
+    missing = sorted(set(scan_flops) - set(listed))
+    unknown = sorted(set(listed) - set(scan_flops))
+    repeated = sorted(flop for flop, found in listed.items() if len(found) > 1)
+    check(not missing, f"{len(missing)} scan flops in no chain, e.g. {missing[:3]}")
+    check(not unknown, f"{len(unknown)} chain entries that are no scan flop of the database, e.g. {unknown[:3]}")
+    check(not repeated, f"{len(repeated)} scan flops in more than one chain, e.g. {repeated[:3]}")
+    ports = {}
+    wrong_clock = [
+        flop for flop, found in listed.items()
+        if flop in scan_flops and found[0] < len(CHAIN_CLOCKS)
+        and clock_port(scan_flops[flop].findITerm("CLK"), ports) != CHAIN_CLOCKS[found[0]]
+    ]
+    check(not wrong_clock, f"{len(wrong_clock)} flops not clocked from their chain's clock port, e.g. {wrong_clock[:3]}")
+    print(f"check_floorplan: {len(listed)} chain entries against {len(scan_flops)} scan flops")
 
 
 def main():
@@ -154,11 +248,46 @@ def main():
     }
     check(all(tech.findLayer(layer).getRoutingLevel() <= 7 for layer in signal_layers), f"signal wires on {sorted(signal_layers)}")
 
+    # Check routed signal wires
+    routed = 0
+    high = {}
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getSigType() in ("POWER", "GROUND") or wire is None:
+            continue
+        routed += 1
+        for layer in wire_layers(wire):
+            if layer.getRoutingLevel() > 7:
+                high.setdefault(layer.getName(), []).append(net.getName())
+    if routed:
+        print(f"check_floorplan: {routed} routed signal nets read")
+    else:
+        print("check_floorplan: no routed signal wires yet")
+    for layer, nets in sorted(high.items()):
+        check(False, f"{len(nets)} signal nets routed on {layer}, above M7, e.g. {nets[:3]}")
+
     # Check that only the reset synchronizers keep plain flops
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF", inst.getMaster().getName())]
     unexpected = [name for name in plain if not re.search(r"reset_(core|ring)\.(first|second)_stage", name)]
     print(f"check_floorplan: {len(plain)} flops without scan")
     check(not unexpected, f"{len(unexpected)} plain flops outside the reset synchronizers, e.g. {unexpected[:3]}")
+
+    # Check the SLVT share
+    # Macros, taps, fill and decap are left out. Before routing this is the logic cell count of flow/report_place.tcl.
+    logic = [
+        inst.getMaster().getName() for inst in block.getInsts()
+        if not inst.getMaster().isBlock() and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")
+    ]
+    slvt = sum(name.endswith("_SL") for name in logic)
+    share = slvt / len(logic) if logic else 1.0
+    print(f"check_floorplan: SLVT share {100 * share:.1f}% ({slvt} of {len(logic)} logic cells)")
+    check(logic and share <= SLVT_SHARE_LIMIT, f"SLVT share {100 * share:.1f}%, over {100 * SLVT_SHARE_LIMIT:.0f}%")
+
+    # Check the scan chains
+    if "ALIC_SCAN_CHAINS" in os.environ:
+        check_chains(block, os.environ["ALIC_SCAN_CHAINS"])
+    else:
+        print("check_floorplan: scan chain check skipped, ALIC_SCAN_CHAINS is not set")
 
     if failures:
         print(f"check_floorplan: FAIL, {len(failures)} problems")

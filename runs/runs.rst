@@ -251,3 +251,72 @@ Worst path of each group in run 13, slow corner:
    * - SRAM read
      - ``u_group.desc.ram/rd_out`` to ``u_frame.next_base_q[6]``
      - +212.7
+
+Back end
+--------
+
+.. image:: final.png
+   :width: 600
+
+Runs 15 to 17 continue run 14's placed database through scan stitching, the
+clock tree, routing and the GDS, with ``flow/run_stage.py`` on 7 threads.
+Run 15's figures are the flow's own (its constraints with ``scan_en`` free,
+global-route parasitics, slow corner). Run 16's come from the whole sign-off
+run on its routed database (extracted parasitics, every corner). The picture
+shows run 16's routed block: cell rows with fill, the six SRAMs and the M9
+supply straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 9 9 9 8 9 10 9
+
+   * - Run
+     - Change
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC markers
+     - Cell area (um2)
+     - Runtime (min)
+   * - 15
+     - Commit f6464c7: chains stitched by location, tree in BUFx12 LVT with
+       the SRAM clock pins on the register tree, constraints read again after
+       the tree
+     - global route
+     - -36.5
+     - -36.5
+     - +5.0 after repair
+     - 0
+     - not routed
+     - 
+     - 16.5
+   * - 16
+     - Run 15 routed, filled and streamed
+     - GDS
+     - -24.5
+     - -24.5
+     - -11.8
+     - 0
+     - 1 (router), 0 judged (KLayout)
+     - 6,332
+     - 132.4
+   * - 17
+     - ECO stage on run 16 (commit 5eafee8)
+     - stopped in detailed routing
+     - -24.5 before the edits
+     - 
+     - -9.3 before the edits
+     - 
+     - 411,013 in the first iteration
+     - 
+     - 30
+
+Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
+549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its
+repair added 545 hold buffers, and global routing 249 more with no overflow
+(15.4% of the routing resources used). Run 16's detailed routing ended after
+64 iterations with one M4 spacing marker beside ``u_kernel.kern_b.ram``. The
+clock tree is described in *Clock tree insertion delay* and the ECO in *ECO on
+the routed database*. The sign-off figures of run 16 are in runs/signoff.csv.
