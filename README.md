@@ -19,7 +19,7 @@ east half. The rows are filled, and the vertical pairs of lines are the M9 suppl
 ## Targets and results
 
 The design is not signed off. The whole sign-off ran on the routed database
-of flow run 16 (RTL, constraints and flow of commit @COMMIT@), and the
+of flow run 16 (RTL, constraints and flow of commit 2c2d8e0; the flow up to routing is that of commit f6464c7), and the
 verdict was SIGNOFF OPEN: 24 checks passed, and routing, slack, clocks and
 electrical are open. The misses below stand in `signoff/pending`.
 
