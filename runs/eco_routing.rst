@@ -33,9 +33,21 @@ block again over its existing wires::
    Completing 50% with 411013 violations.
 
 Its first iteration alone would have taken about 45 minutes, and the full
-routing of run 16 had taken 127 minutes, so the run was stopped. The global
-router, started from a database read from disk, treats every net as modified,
-so the detailed router gets no incremental task. The stage was taken out of
-the flow again, and the five misses stay on the pending list. Routing only
-the touched nets needs either the edits in the routing session itself or a
-guide file limited to those nets, which is the next attempt.
+routing of run 16 had taken 127 minutes, so the run was stopped.
+
+A second attempt, on the same database with the same edits, cleared the
+guides of every net that keeps its wires before the detailed router started,
+so that only the touched nets had guides::
+
+   eco: 76 nets to reroute
+   eco: guides cleared on 44259 nets that keep their wires
+   [INFO DRT-0157] Number of guides:     672
+   Completing 20% with 0 violations.
+   Completing 30% with 411025 violations.
+
+The marker count was the same as in the first attempt, so the markers do not
+come from nets routed again over their old wires. Their cause was not found
+before the run was stopped. The stage was taken out of the flow, and the five
+misses stay on the pending list. The next attempt is to read the markers of
+the first iterations (the router's report at an early iteration) before
+changing the script again.

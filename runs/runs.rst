@@ -303,15 +303,16 @@ supply straps.
      - 6,332
      - 132.4
    * - 17
-     - ECO stage on run 16 (commit 5eafee8)
+     - ECO stage on run 16 (commit 5eafee8), twice, the second time with the
+       guides of untouched nets cleared
      - stopped in detailed routing
      - -24.5 before the edits
      - 
      - -9.3 before the edits
      - 
-     - 411,013 in the first iteration
+     - 411,013 and 411,025 in the first iteration
      - 
-     - 30
+     - 30 and 20
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its

@@ -18,8 +18,9 @@ east half. The rows are filled, and the vertical pairs of lines are the M9 suppl
 
 ## Targets and results
 
-The design is not signed off. The whole sign-off ran on the routed database
-of flow run 16 (RTL, constraints and flow of commit 2c2d8e0; the flow up to routing is that of commit f6464c7), and the
+The design is not signed off. The whole sign-off ran with the constraints and
+sign-off configuration of commit 2c2d8e0 on the routed database of flow run
+16, which the flow of commit f6464c7 built from the RTL of commit f4ff27e. The
 verdict was SIGNOFF OPEN: 24 checks passed, and routing, slack, clocks and
 electrical are open. The misses below stand in `signoff/pending`.
 
@@ -54,11 +55,17 @@ Closed:
 - the specification (doc/), the reference model, the full-size RTL, the
   self-checking testbench with its eleven runs, mutants and coverage (in CI);
 - the constraints of both modes, the flow from synthesis to GDS with scan
-  stitching, clock tree, routing and a scripted ECO on the routed database;
+  stitching, clock tree, routing, fill and GDS;
 - equivalence with the synthesized netlist and the RTL, crossings, structure,
   gate-level simulation, placement, macros, power grid, power, static IR
   drop, DRC and LVS on the routed block (sign-off run of flow run 16);
 - the scan flush simulation through all eight chains of the routed netlist.
+
+The hand-off timing views (`alic_slow.lib`, `alic_fast.lib`) and the
+abstract (`alic.lef`) were written for flow run 16 by the per-corner step that
+`make views` runs. The fast view's clock-to-output delays are the fast
+corner's (417.8 ps against 705.0 ps for `eq_valid` at the smallest load).
+`make views` itself, with its copy into build/views, has not been run.
 
 RTL freeze is declared at the RTL of commit f4ff27e (see *Specification*).
 From now on an RTL change needs a reason from a report, a review or a failing
@@ -75,16 +82,14 @@ Open, each listed in `signoff/pending` with its figure:
 - Five small misses that the ECO of flow run 17 was written to close: the
   `scan_in[3]` hold (-11.8 ps) and the missing buffers on `scan_in[3]` and
   `scan_in[4]`, ten pins up to 7.2 ps over the slew limit, one port register
-  1.45 ps over the port skew, and one router spacing marker. The ECO's
-  detailed routing rerouted the whole block and was stopped (run record *ECO
-  on the routed database*).
+  1.45 ps over the port skew, and one router spacing marker. Twice the ECO's
+  detailed routing ran into 411,013 markers in its first iteration and was
+  stopped (run record *ECO on the routed database*).
 - No RTL change was made in this pass. The `fft_ready` miss is the one that
   may call for one.
 
 The CI (`.ci/run`, which runs `make test`) passed from a clean clone with an
-empty HOME at commit 7ed816a, in 15 minutes. Later commits add the back end,
-which CI does not run, and change `make test` only by the coverage and scan
-configuration that the sign-off command reads.
+empty HOME at commit e099186, in 16 minutes. CI does not run the back end.
 
 ## Using it
 
@@ -103,8 +108,7 @@ Verilog, KLayout and Python 3 with PyYAML.
 rerun when the content of their inputs changes (flow/run_stage.py keeps a
 hash of each stage's RTL, constraints, settings and scripts). The stages are
 synth, floorplan, global-place, place, scan (chain stitching), cts, grt,
-route, eco (flow/eco.tcl, fixes on the routed database) and final (density
-fill, extraction, reports and GDS).
+route and final (density fill, extraction, reports and GDS).
 
 ## Verification
 
@@ -168,6 +172,6 @@ Other weaknesses found so far:
 | tests/four_state/ | four-state reset check (Icarus) |
 | tests/scan_flush/ | scan flush simulation of the gate netlist (Icarus) |
 | constraints/ | SDC of the func and shift modes, and the flow's copy of func with scan_en free |
-| flow/ | flow settings, floorplan, power grid, scan swap and stitching, clock tree hooks, ECO, checks |
+| flow/ | flow settings, floorplan, power grid, scan swap and stitching, clock tree hooks, checks |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | table of flow runs and the records of runs that decided something |
