@@ -43,7 +43,7 @@ electrical are open. The misses below stand in `signoff/pending`.
 | Clock insertion delay and skew, ring_clk | 350 ps, 80 ps | 181.6 ps and 24.8 ps at SS | flow run 16, `make clock-tree` |
 | Port register skew | 5% of the period (44.45 ps) | 45.9 ps on one of 240 port registers | sign-off, flow run 16 |
 | Slew | 320 ps (Liberty) | 327.2 ps on 10 pins at SS | sign-off, flow run 16 |
-| Power at the workload | | 53.6 mW, of which 36.0 mW in the SRAMs | sign-off, flow run 16 |
+| Power at the workload | none stated | 53.6 mW, of which 36.0 mW in the SRAMs | sign-off, flow run 16 |
 | Static IR drop per rail | at most 3% | 0.99% (6.9 mV) | sign-off, flow run 16 |
 | Routing | no marker | 1 M4 spacing marker beside `u_kernel.kern_b.ram` | sign-off, flow run 16 |
 | DRC, LVS | clean | clean (25,106 markers of rules that stock blocks break are not judged) | sign-off, flow run 16 |
@@ -54,8 +54,8 @@ electrical are open. The misses below stand in `signoff/pending`.
 Closed:
 - the specification (doc/), the reference model, the full-size RTL, the
   self-checking testbench with its eleven runs, mutants and coverage (in CI);
-- the constraints of both modes, the flow from synthesis to GDS with scan
-  stitching, clock tree, routing, fill and GDS;
+- the constraints of both modes, and the flow from synthesis to GDS with scan
+  stitching, clock tree, routing and fill;
 - equivalence with the synthesized netlist and the RTL, crossings, structure,
   gate-level simulation, placement, macros, power grid, power, static IR
   drop, DRC and LVS on the routed block (sign-off run of flow run 16);
