@@ -627,7 +627,13 @@ to M7.
 Every port has its register next to its pin, apart from the asynchronous
 resets. No path leads from an input port to an output port through logic
 alone. The ``fft_index``, ``fft_sos`` and ``fft_ready`` pins are placed
-together, with the ``fft_ready`` register beside them.
+together, with the ``fft_ready`` register beside them. At the west edge the
+flow holds the FFT port registers in an inclusive region of 12.96 by 10.8 um
+under ``desc``: the input register, every other group former register that an
+FFT input reaches, all logic between the FFT inputs and the first registers,
+and the ``fft_ready`` register. The frame control's step register, which an
+FFT input also reaches, stays free, since it drives the tap broadcast
+register at the centre.
 
 The clock enters at the ``clk`` pin at the southwest corner. One BUFx24 is
 fixed on the row next to the pin and drives the trunk, about 150 um of M5 to

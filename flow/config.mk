@@ -42,7 +42,9 @@ export ALIC_UTILIZATION = 0.53
 export ALIC_ASPECT = 2.0
 # Each SRAM keeps a 6.48 um channel on its pin edge, room for about five hold buffers on every input.
 export ALIC_MACRO_CHANNEL = 6.48
-export ALIC_FFT_READY_REGION = 8.64
+# The FFT port registers and the logic in front of them (about 41 um2 after synthesis) keep to a region this wide and
+# tall at the west edge, under the descriptor SRAM.
+export ALIC_FFT_PORT_REGION = 12.96 10.8
 export MACRO_PLACEMENT_TCL = $(ALIC_FLOORPLAN_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(ALIC_FLOORPLAN_DIR)/pins.tcl
 export MACRO_PLACE_HALO = 1.08 1.08

@@ -99,7 +99,7 @@ def main():
     core_area = [float(value) for value in setting("ALIC_CORE_AREA").split()]
     channel = float(setting("ALIC_MACRO_CHANNEL"))
     halo = float(setting("MACRO_ROWS_HALO_Y"))
-    cone_size = float(setting("ALIC_FFT_READY_REGION"))
+    region_size = [float(value) for value in setting("ALIC_FFT_PORT_REGION").split()]
     source = os.path.join(setting("RESULTS_DIR"), "1_synth.odb")
 
     # Read synthesized netlist
@@ -147,26 +147,37 @@ def main():
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation MY")
         print(f"floorplan: {role} ({name}) at {x:.3f} {y:.3f} MY")
 
-    # Hold the fft_index to fft_ready cone beside the FFT pins, under the descriptor SRAM
-    # The port-to-port path has 150 ps, so its gates and the group former registers that feed it join an inclusive region.
-    # Registers of other units stay free, because their outputs settle long before the port data arrives at 356 ps.
+    # Hold the FFT port registers beside the FFT pins, under the descriptor SRAM
+    # The group former's registers that an FFT input reaches, all logic between the FFT inputs and the first registers,
+    # and the fft_ready register join an inclusive region at the west edge, as the floorplan of the specification asks.
+    # Left free in flow run 21, the placer pulled the input register up to 112 um east, and port nets that long made
+    # the timing view optimistic. The frame control's step register stays free: it drives the tap broadcast register
+    # at the centre, and held in the region it was the worst setup path after placement (+12.5 ps against +43.0).
     top = core[1] + math.floor((position["desc"][1] - halo - core[1]) / ROW_HEIGHT) * ROW_HEIGHT
-    region = (core[0], top - cone_size, core[0] + cone_size, top)
-    print(f"floorplan: fft_ready cone region {region[0]:.3f} {region[1]:.3f} {region[2]:.3f} {region[3]:.3f}")
+    region = (core[0], top - region_size[1], core[0] + region_size[0], top)
+    print(f"floorplan: FFT port region {region[0]:.3f} {region[1]:.3f} {region[2]:.3f} {region[3]:.3f}")
     lines += [
         "set block [ord::get_db_block]",
-        "set region [odb::dbRegion_create $block fft_ready_cone]",
+        "set region [odb::dbRegion_create $block fft_port]",
         "$region setRegionType INCLUSIVE",
         f"odb::dbBox_create $region {' '.join(str(round(value * dbu)) for value in region)}",
-        "set group [odb::dbGroup_create $region fft_ready_cone]",
-        "foreach cell [get_fanin -to [get_ports fft_ready] -flat -only_cells] {",
+        "set group [odb::dbGroup_create $region fft_port]",
+        "set inputs [get_ports {fft_valid fft_sos fft_index* fft_i* fft_q*}]",
+        "set cells [concat [get_fanout -from $inputs -flat -only_cells] [get_fanin -to [get_ports fft_ready] -flat -only_cells]]",
+        "set area 0",
+        "foreach cell $cells {",
         "  set inst [sta::sta_to_db_inst $cell]",
-        "  if {$inst eq \"NULL\" || ([[$inst getMaster] isSequential] && ![string match u_group.* [$inst getName]])} {",
+        "  if {$inst eq \"NULL\" || [$inst getGroup] ne \"NULL\"} {",
+        "    continue",
+        "  }",
+        "  if {[[$inst getMaster] isSequential] && ![string match u_group.* [$inst getName]]} {",
         "    continue",
         "  }",
         "  $group addInst $inst",
+        "  set master [$inst getMaster]",
+        "  set area [expr {$area + [$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron])**2}]",
         "}",
-        "puts \"floorplan: [llength [$group getInsts]] cells in the fft_ready cone region\"",
+        f"puts [format \"floorplan: %d cells of %.1f um2 in the FFT port region of %.1f um2\" [llength [$group getInsts]] $area {region_size[0] * region_size[1]:.1f}]",
     ]
     with open(os.path.join(out_dir, "macros.tcl"), "w") as out:
         out.write("\n".join(lines) + "\n")
