@@ -79,3 +79,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The tree is built on the trunk's tap net (flow/clock_trunk.tcl), and clock gates drive their registers directly.
 export CTS_ARGS = -clk_nets {clk_tap ring_clk} -no_insertion_delay -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 -buf_list BUFx12_ASAP7_75t_L
+
+# Routed-database ECO
+# Each attempt of the ECO's route step starts from its edit step's database and also routes again the nets whose
+# wires pass within this many um of a changed cell, one radius an attempt (flow/eco_route.tcl).
+export ALIC_ECO_RIP_RADII = 1 3 8

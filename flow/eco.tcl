@@ -1,13 +1,8 @@
-# Routed-database ECO
+# Routed-database ECO, edit step
+# Repairs the routed database and writes the edited, unrouted state for flow/eco_route.tcl, which routes it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-
-proc setting {name default} {
-  if {[env_var_exists_and_non_empty $name]} {
-    return $::env($name)
-  }
-  return $default
-}
+source flow/eco_common.tcl
 
 set input [setting ALIC_ECO_INPUT 5_route]
 set output [setting ALIC_ECO_OUTPUT 5_4_eco]
@@ -20,55 +15,6 @@ source flow/dont_use.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed parasitics
-proc read_parasitics {tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
-  write_spef $spef
-  read_spef $spef
-}
-
-# Report slack at each corner and the electrical misses
-# The fanout count is left out because it crashes OpenSTA (CheckFanouts) on this database.
-proc report_misses {tag} {
-  set misses [dict create setup 0 hold 0]
-  foreach corner [setting CORNERS ""] {
-    set setup [worst_slack -max -corner $corner]
-    set hold [worst_slack -min -corner $corner]
-    puts [format "eco: %s %s worst setup slack %.2f hold slack %.2f" $tag $corner $setup $hold]
-    dict set misses setup [expr {min([dict get $misses setup], $setup)}]
-    dict set misses hold [expr {min([dict get $misses hold], $hold)}]
-  }
-  dict set misses slew [sta::max_slew_violation_count]
-  dict set misses capacitance [sta::max_capacitance_violation_count]
-  puts "eco: $tag max slew [dict get $misses slew], max capacitance [dict get $misses capacitance] violations"
-  report_check_types -max_slew -max_capacitance -violators
-  return $misses
-}
-
-# Nets named by the markers of a detailed-route report
-proc marker_nets {path} {
-  set names {}
-  set file [open $path]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "*srcs:*" $line]} {
-      foreach word [lrange [split [string trim $line] " "] 1 end] {
-        if {[string match net:* $word]} {
-          lappend names [string range $word 4 end]
-        }
-      }
-    }
-  }
-  close $file
-  return [lsort -unique $names]
-}
-
-proc marker_count {path} {
-  set file [open $path]
-  set count [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  return $count
-}
 
 # Connections of every net, with each pin's cell, master and location
 proc net_signatures {block} {
@@ -116,13 +62,15 @@ global_route -start_incremental
 
 # Repair slew and capacitance, then setup and hold where a corner misses
 repair_design -slew_margin [setting ALIC_ECO_SLEW_MARGIN 5] -cap_margin [setting ALIC_ECO_CAP_MARGIN 5]
-if {[dict get $before_misses setup] < 0} {
+# A corner is repaired when its slack is below the trigger, 0 ps unless ALIC_ECO_TRIGGER says otherwise
+set trigger [setting ALIC_ECO_TRIGGER 0]
+if {[dict get $before_misses setup] < $trigger} {
   repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0]
 }
 
 # Repair hold to a margin of its own
 # The flow's HOLD_SLACK_MARGIN of 10 ps puts about 5,600 routed endpoints under repair, too many for an ECO.
-if {[dict get $before_misses hold] < 0} {
+if {[dict get $before_misses hold] < $trigger} {
   repair_timing -hold -hold_margin [setting ALIC_ECO_HOLD_MARGIN 5]
 }
 
@@ -189,6 +137,7 @@ foreach name $marked {
 
 if {[llength $reroute] == 0} {
   puts "eco: nothing to repair, $output is a copy of $input"
+  file delete -force $results/5_4_eco_edit.txt $results/5_4_eco_edit.odb
   file copy -force $results/$input.odb $results/$output.odb
   file copy -force $results/$input.sdc $results/$output.sdc
   exit
@@ -203,142 +152,17 @@ foreach name $reroute {
 global_connect
 global_route -end_incremental
 
-# Hold every other net in place
-# Given a routed block, the detailed router assigns tracks again to every net that has guides and then routes
-# them over the old wires. Each held net becomes special, with its wires copied into special wires, so the router
-# sees them as its own fixed shapes. Its regular wire is detached meanwhile, since the router deletes the wires of
-# special nets when it writes its result, and is attached again afterwards.
-proc hold_nets {block reroute} {
-  set held {}
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set iterator [odb::dbWirePathItr]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $reroute [$net getName]]} {
-      continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-                        [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    set swire [odb::dbSWire_create $net ROUTED]
-    $iterator begin [$net getWire]
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y STRIPE
-        } else {
-          set direction [expr {[$shape getDX] >= [$shape getDY] ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
-            STRIPE $direction
-        }
-      }
-    }
-    set wire [$net getWire]
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $guides $wire]
-  }
-  return $held
-}
-
-proc release_nets {held} {
-  foreach entry $held {
-    lassign $entry net guides wire
-    $net destroySWires
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer box congested jumper to_term
-      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $restored setIsJumper $jumper
-      $restored setIsConnectedToTerm $to_term
-    }
+# Record the changed cells and the nets to route for the route step
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name] || [dict get $start $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $name
   }
 }
-
-# Route the touched nets, then any other net that a marker names
-# A marker on a net that was just rerouted is not cured by routing it again, so the rounds stop there.
-set drc_report $reports/5_4_eco_drc.rpt
-set rerouted $reroute
-for {set round 1} {$round <= 3} {incr round} {
-  set targets [dict create]
-  foreach name $reroute {
-    dict set targets $name 1
-  }
-  set held [hold_nets $block $targets]
-  puts "eco: round $round reroutes [llength $reroute] nets, holds [llength $held]"
-
-  # Drop the stored access points
-  # The router writes its own back at the end, and crashed there (dbITerm::setAccessPoint) with those of the
-  # route stage still in the database.
-  foreach iterm [$block getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-  foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-  }
-  # Stop each round after 20 iterations
-  # In flow run 21 the first round's three shorts stood from iteration 2 to 64, so later iterations only cost time.
-  detailed_route -output_drc $drc_report -droute_end_iter [setting ALIC_ECO_ROUTE_ITERATIONS 20] -verbose 1
-  release_nets $held
-  set markers [marker_count $drc_report]
-  puts "eco: round $round ends with $markers markers"
-  if {$markers == 0} {
-    break
-  }
-  set reroute {}
-  foreach name [marker_nets $drc_report] {
-    if {![dict exists $targets $name]} {
-      lappend reroute $name
-    }
-  }
-  if {[llength $reroute] == 0} {
-    puts "eco: every marker is on a net just rerouted: [marker_nets $drc_report]"
-    break
-  }
-
-  # Route the marked nets on their own guides in the next round
-  # Each guide keeps its jumper and terminal flags through the hold, since without the terminal flag the router
-  # stops with DRT-0218 (guide not connected to design), as it did twice in flow run 21.
-  foreach name $reroute {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {$name ni $rerouted} {
-      lappend rerouted $name
-    }
-  }
-}
-
-puts "eco: [llength $rerouted] nets rerouted: [lrange [lsort $rerouted] 0 199]"
-puts "eco: router's final marker count $markers"
-set routed [design_is_routed]
-if {$markers > 0 || !$routed} {
-  write_db $results/5_4_eco_failed.odb
-  puts "eco: failed, $markers markers left (routed: $routed), see $drc_report and 5_4_eco_failed.odb"
-  exit 1
-}
-
-# Fill and connect
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-read_parasitics after
-report_misses after
-
-orfs_write_db $results/$output.odb
-file copy -force $results/$input.sdc $results/$output.sdc
+set file [open $results/5_4_eco_edit.txt w]
+puts $file [list reroute $reroute changed $changed]
+close $file
+orfs_write_db $results/5_4_eco_edit.odb
+file copy -force $results/$input.sdc $results/5_4_eco_edit.sdc
+puts "eco: edit step wrote 5_4_eco_edit.odb with [llength $reroute] nets to route and [llength $changed] changed cells"

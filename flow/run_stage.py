@@ -38,7 +38,7 @@ STAGE_FILES = {
     "cts": ["constraints/alic_flow.sdc", "flow/clock_trunk.tcl"],
     "grt": [],
     "route": [],
-    "eco": ["flow/eco.tcl", "flow/dont_use.tcl"],
+    "eco": ["flow/eco.tcl", "flow/eco_common.tcl", "flow/eco_route.tcl", "flow/dont_use.tcl"],
     "final": ["flow/layout_image.py"],
 }
 
@@ -113,7 +113,7 @@ class Flow:
                 digest.update(path.encode() + b"\0" + hashlib.sha256(file.read()).digest())
         return digest.hexdigest()
 
-    def run(self, command, log_name):
+    def run(self, command, log_name, stop=True):
         os.makedirs(self.log_dir, exist_ok=True)
         log_path = os.path.join(self.log_dir, log_name)
         print(f"run_stage: {' '.join(shlex.quote(word) for word in command)} > {log_path}", flush=True)
@@ -121,7 +121,10 @@ class Flow:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
         if result.returncode != 0:
             subprocess.run(["tail", "-n", "30", log_path])
-            sys.exit(f"run_stage: failed, see {log_path}")
+            if stop:
+                sys.exit(f"run_stage: failed, see {log_path}")
+            print(f"run_stage: failed, see {log_path}; trying again", flush=True)
+        return result.returncode == 0
 
     def execute(self, stage):
         if stage == "floorplan":
@@ -144,6 +147,14 @@ class Flow:
             results = os.path.join(WORK_HOME, "results", "asap7", "alic", self.variant)
             self.run(self.make + ["do-5_route", "do-5_route.sdc"], "run_eco_start.log")
             self.run(self.make + ["run", "RUN_SCRIPT=flow/eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco"], "run_eco.log")
+            # Route the edits, with a wider ring of neighbours routed again on each attempt
+            if os.path.isfile(os.path.join(results, "5_4_eco_edit.txt")):
+                radii = self.variables(["ALIC_ECO_RIP_RADII"])["ALIC_ECO_RIP_RADII"].split()
+                for attempt, radius in enumerate(radii, 1):
+                    command = self.make + ["run", "RUN_SCRIPT=flow/eco_route.tcl",
+                                           f"RUN_LOG_NAME_STEM=5_4_eco_route_{attempt}", f"ALIC_ECO_RIP_RADIUS={radius}"]
+                    if self.run(command, f"run_eco_route_{attempt}.log", stop=attempt == len(radii)):
+                        break
             for suffix in ("odb", "sdc"):
                 shutil.copyfile(os.path.join(results, f"5_4_eco.{suffix}"), os.path.join(results, f"5_route.{suffix}"))
             return
