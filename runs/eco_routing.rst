@@ -1,30 +1,39 @@
 ECO on the routed database
 ==========================
 
-The ``eco`` stage (``flow/eco.tcl``) repairs what the route stage leaves
-behind, without routing the block again. It reads the routed database
-(``5_route.odb`` with ``5_route.sdc``), extracts it with the RCX rules and
-reports both corners. It then runs ``repair_design`` and, only where a corner
-misses, ``repair_timing -setup`` and ``repair_timing -hold``. New and resized
-cells are legalized with every other cell locked, and only the nets whose
-pins changed, together with the nets named by the route stage's markers, are
-routed again. The stage writes ``5_4_eco.odb`` and ``5_4_eco.sdc``, which the
-final stage takes in place of ``5_route.odb``. When nothing needs repair the
-output is a copy of the input, and the log says so.
+The ``eco`` stage repairs what the route stage leaves behind, without routing
+the block again. Its edit step (``flow/eco.tcl``) reads the routed database
+(``5_route.odb`` with ``5_route.sdc``), extracts it with the RCX rules, reads
+the SPEF into each corner by name and reports both corners. It then runs
+``repair_design`` and, only where a corner's slack is below the trigger,
+``repair_timing -setup`` and ``repair_timing -hold``. New and resized cells
+are legalized with every other cell locked. The step writes the edited,
+partly unrouted database ``5_4_eco_edit.odb`` with a list of the nets to
+route and the cells that changed. Its route step (``flow/eco_route.tcl``)
+routes those nets, together with every net that has a wire within a radius
+of a changed cell, and holds all other nets in place. Each attempt of the
+route step starts from ``5_4_eco_edit.odb``, with the next radius of
+``ALIC_ECO_RIP_RADII`` after a failed one. The stage writes ``5_4_eco.odb``
+and ``5_4_eco.sdc``, which the final stage takes in place of
+``5_route.odb``. When nothing needs repair the output is a copy of the input,
+and the log says so.
 
 Stage settings
 --------------
 
-=========================  ===============================  ===================================
-Variable                   Default                          Use
-=========================  ===============================  ===================================
-``ALIC_ECO_INPUT``         ``5_route``                      database and SDC read
-``ALIC_ECO_OUTPUT``        ``5_4_eco``                      database and SDC written
-``ALIC_ECO_DRC_REPORT``    ``$REPORTS_DIR/5_route_drc.rpt`` markers whose nets are rerouted
-``ALIC_ECO_SLEW_MARGIN``   5 (%)                            ``repair_design -slew_margin``
-``ALIC_ECO_CAP_MARGIN``    5 (%)                            ``repair_design -cap_margin``
-``ALIC_ECO_HOLD_MARGIN``   5 (ps)                           ``repair_timing -hold_margin``
-=========================  ===============================  ===================================
+=============================  ================================  ==============================================
+Variable                       Default                           Use
+=============================  ================================  ==============================================
+``ALIC_ECO_INPUT``             ``5_route``                       database and SDC read
+``ALIC_ECO_OUTPUT``            ``5_4_eco``                       database and SDC written
+``ALIC_ECO_DRC_REPORT``        ``$REPORTS_DIR/5_route_drc.rpt``  markers whose nets are rerouted
+``ALIC_ECO_SLEW_MARGIN``       5 (%)                             ``repair_design -slew_margin``
+``ALIC_ECO_CAP_MARGIN``        5 (%)                             ``repair_design -cap_margin``
+``ALIC_ECO_HOLD_MARGIN``       5 (ps)                            ``repair_timing -hold_margin``
+``ALIC_ECO_TRIGGER``           0 (ps)                            slack below which a corner is repaired
+``ALIC_ECO_RIP_RADII``         1 3 8 (um, flow/config.mk)        neighbours routed again, one radius an attempt
+``ALIC_ECO_ROUTE_ITERATIONS``  20                                ``detailed_route -droute_end_iter``
+=============================  ================================  ==============================================
 
 The flow's own hold margin (10 ps) is not used here: on the routed database
 of flow run 16 it put 5,585 endpoints under repair, against 29 at 5 ps. The
@@ -213,3 +222,60 @@ router refuses the restored guides of those two nets was not found. Two
 causes remain to be tested: the stage deletes every stored access point
 before routing, and the first round may leave part of a neighbour's wiring
 that the hold did not restore.
+
+The route step (flow run 22)
+----------------------------
+
+The fault of run 21 lay in routing the held neighbours after the new nets:
+once the first round had laid the new nets beside their pins, the router
+refused their guides (``DRT-0218``). The route step therefore routes the
+neighbours in the same pass as the edited nets: every net with a wire shape
+that overlaps a changed cell's outline grown by the radius loses its wire
+and keeps its guides, and only the nets outside are held. A failed attempt
+is not continued: the next one reads the edit step's database again with a
+larger radius. Commit 2a3cb01 also reads the extracted SPEF into each
+corner by name. Read once for both, the fast corner's hold was 3.9 ps lower
+than with each corner named.
+
+Run 22 is the stage of commit 2a3cb01 on the routed database of run 21
+(``5_3_fillcell.odb``), which stands unchanged in that run's cache. The stage
+itself found nothing to repair there (+3.84 ps of hold at FF, +20.16 ps of
+setup at SS, against +3.1 and +21.6 ps in sign-off), so two forced runs
+proved the route step, with ``ALIC_ECO_TRIGGER`` and ``ALIC_ECO_HOLD_MARGIN``
+set on the command line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 20 20
+
+   * - Trigger and margin
+     - Cells added
+     - Nets routed
+     - Markers by iteration
+     - Hold at FF, before and after (ps)
+     - Setup at SS, before and after (ps)
+   * - 5 ps
+     - 2 BUFx2
+     - 4 edited, 151 neighbours
+     - 139, 7, 0
+     - +3.84, +5.97
+     - +20.16, +20.60
+   * - 10 ps
+     - 24 BUFx2
+     - 45 edited, 732 neighbours
+     - 532, 18, 7, 4, 4, 0
+     - +3.84, +2.08
+     - +20.16, +18.20
+
+Both passed in their first attempt, at a radius of 1 um, in 6 and 11
+minutes of detailed routing, with the rest of the die held (44,044 and 43,444
+nets). The 10 ps run is the case that failed in run 21 (22 hold buffers).
+
+The 10 ps run missed its own target: the worst hold path after it ends on
+``u_transmit.tx2.ram/wd_in[13]`` at +2.08 ps, through the new buffer
+``hold7600``, where the repair had aimed at 10 ps. The resizer has no
+parasitics for the nets that it edits (``EST-0027``), and the route step
+also moves the wires of 732 neighbours, so the slack after routing can fall
+below the margin that the repair aimed at. The stage reports the slack after
+routing in its log, and sign-off judges the result.
+

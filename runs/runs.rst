@@ -359,6 +359,17 @@ supply straps.
      - 0 (router), 0 judged (KLayout)
      - 6,210
      - 101 to routing, 30 for the final stage and sign-off
+   * - 22
+     - ECO stage of commit 2a3cb01 on run 21's routed database, forced to
+       repair hold to 5 and to 10 ps
+     - ECO database
+     - +20.6 and +18.2 (OpenROAD, extracted)
+     - 
+     - +5.97 and +2.08 (OpenROAD, extracted)
+     - 
+     - 0 and 0
+     - 
+     - 15 and 17
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its
@@ -410,3 +421,10 @@ drivers named apart, the clock nets have their parasitics, and the
 insertion delay reads 320.2 ps at SS against run 20's 263.7 ps, which lacked
 the 92 nets of the trunk script. The integration check fails at SS on
 ``fft_i[3]`` and ``fft_q[9]`` (72.2 and 62.4 ps against 45 ps).
+
+Run 22 proved the ECO stage's route step of commit 2a3cb01 on run 21's
+routed database. Unforced, the stage found nothing to repair there. Forced,
+it added 2 and 24 hold buffers, routed them together with 151 and 732
+neighbouring nets at a radius of 1 um, and left no marker in either case
+(*ECO on the routed database*, section The route step).
+
