@@ -370,6 +370,17 @@ supply straps.
      - 0 and 0
      - 
      - 15 and 17
+   * - 23
+     - Release run: clean checkout of commit 2a3cb01 (FFT port registers in
+       a region at the west edge, ECO route step), one ``make signoff``
+     - GDS, ECO, sign-off, views
+     - +14.7
+     - 0
+     - +9.2
+     - 0
+     - 0 (router), 0 judged (KLayout)
+     - 6,211
+     - 108 from the clean checkout to the views
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its
@@ -427,4 +438,20 @@ routed database. Unforced, the stage found nothing to repair there. Forced,
 it added 2 and 24 hold buffers, routed them together with 151 and 732
 neighbouring nets at a radius of 1 um, and left no marker in either case
 (*ECO on the routed database*, section The route step).
+
+Run 23 is the release run. ``make signoff SIGNOFF_FLAGS="--record -j 7"``
+ran once, from a clean checkout of commit 2a3cb01 with an empty build/, from
+synthesis to the views, and ended with exit status 0. The FFT port region held
+202 cells (39.7 um2 of 140 um2), and the input register lay 3.3 to 13.8 um
+from the west edge. Setup after placement repair read +46.7 ps (run 21:
++43.0 ps). The tree's repair inserted 4,735 hold buffers (run 21: 3,860), and
+global routing ended at +1.1 ps of setup with no overflow. Detailed routing
+reached 0 markers in 38 minutes (8,050, 776, 428, 4, 0). The ECO stage read
++33.2 ps of setup at SS and +9.17 ps of hold at FF and had nothing to repair,
+so its route step did not run here (run 22 proved it). Sign-off gave SIGNOFF
+PASS with 28 checks passed, the lock check among them, and the project's
+clock tree, scan flush, layout, four-state, stall and broadcast, and
+integration checks all passed. Stage times in minutes: synthesis 1.3,
+floorplan 2.0, global placement 6.4, placement 5.0, scan 1.1, clock tree 5.7,
+global route 11.8, route 38.0, ECO 1.6, final 5.3, sign-off 17.
 

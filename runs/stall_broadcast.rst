@@ -83,6 +83,18 @@ which 140 ps are one BUFx2 driving twelve loads::
 Both launch clocks are 60 to 140 ps later than the capture clocks. The check
 therefore follows any change of the tree, not only of the data path.
 
+Flow run 23
+-----------
+
+On the release run the check passed with more margin on both paths::
+
+   check_stall_broadcast: stall register u_stall.stall_q$_SDFF_PP0_, 6 buffers, 85 pins in its tree
+   check_stall_broadcast: 24 kernel unit registers drive the 1984 lane registers:
+   check_stall_broadcast: stall tree: worst setup slack 132.8 ps to u_output.g_bank[1].sums.g_chunk[1].gate.g_x1.icg/ENA
+   check_stall_broadcast: tap broadcast: worst setup slack 148.9 ps to g_lane[5].u_lane.products.g_chunk[4].bits[69]$_DFF_P_/D
+   check_stall_broadcast: 9 exceptions read back, 0 on the stall or broadcast trees
+   check_stall_broadcast: PASS
+
 Failing case
 ------------
 
