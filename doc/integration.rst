@@ -119,34 +119,34 @@ the skew cover every register and SRAM clock pin.
      - Run
    * - Insertion delay (latest pin)
      - ``clk``
-     - 320.2 ps
-     - 217.3 ps
-     - flow run 21, ``make clock-tree``
+     - 304.8 ps
+     - 200.9 ps
+     - flow run 23, ``make clock-tree``
    * - Skew
      - ``clk``
-     - 57.3 ps
-     - 44.4 ps
-     - flow run 21, ``make clock-tree``
+     - 53.4 ps
+     - 40.8 ps
+     - flow run 23, ``make clock-tree``
    * - Mean arrival at the port registers
      - ``clk``
-     - 283.3 ps
-     - 187.7 ps
-     - sign-off of flow run 21
+     - 270.3 ps
+     - 177.2 ps
+     - sign-off of flow run 23
    * - Insertion delay (latest pin)
      - ``ring_clk``
-     - 159.2 ps
-     - 95.6 ps
-     - flow run 21, ``make clock-tree``
+     - 156.7 ps
+     - 93.6 ps
+     - flow run 23, ``make clock-tree``
    * - Skew
      - ``ring_clk``
-     - 28.2 ps
-     - 23.0 ps
-     - flow run 21, ``make clock-tree``
+     - 26.0 ps
+     - 20.8 ps
+     - flow run 23, ``make clock-tree``
    * - Mean arrival at the port registers
      - ``ring_clk``
-     - 142.4 ps
-     - 81.8 ps
-     - sign-off of flow run 21
+     - 141.6 ps
+     - 81.5 ps
+     - sign-off of flow run 23
 
 The specification allows 350 ps of insertion delay and 80 ps of skew, and
 the block meets both at SS and FF. The clock reaches one BUFx24 beside the
@@ -435,23 +435,23 @@ each rail.
      - Value
      - Run
    * - Total power at the workload
-     - 51.8 mW
-     - sign-off of flow run 21
+     - 51.2 mW
+     - sign-off of flow run 23
    * - Of which the six SRAMs
      - 36.0 mW
-     - sign-off of flow run 21
+     - sign-off of flow run 23
    * - Of which the clock network
-     - 3.1 mW
-     - sign-off of flow run 21
+     - 2.9 mW
+     - sign-off of flow run 23
    * - Of which leakage
-     - 0.88 mW
-     - sign-off of flow run 21
+     - 0.87 mW
+     - sign-off of flow run 23
    * - Static IR drop on ``VDD``
-     - 5.92 mV (0.85%)
-     - sign-off of flow run 21
+     - 6.47 mV (0.92%)
+     - sign-off of flow run 23
    * - Static IR drop on ``VSS``
-     - 6.56 mV (0.94%)
-     - sign-off of flow run 21
+     - 6.01 mV (0.86%)
+     - sign-off of flow run 23
 
 The activity comes from a simulation without cell delays, so glitch power
 is not included.
@@ -538,7 +538,12 @@ that the LEF and the Liberty do not share, a pin without a setup or hold
 path, an unconstrained endpoint, any combinational arc, and a difference of
 more than 45 ps from the block's own timing on 17 named ports. The 45 ps
 allow for the 5% derate that the views leave out, on about 800 ps of port
-path and clock, and 5 ps of slew and load.
+path and clock, and 5 ps of slew and load. On the views of flow run 23 it
+passed, with a largest difference of 37.0 ps at SS and 17.7 ps at FF. On
+flow run 21 it had failed at SS on ``fft_i[3]`` (72.2 ps) and ``fft_q[9]``
+(62.4 ps), whose registers then lay up to 112 um from their pins; with the
+registers held beside their pins, these ports differ by 21.2 and 18.8 ps
+(setup) and 26.9 and 30.1 ps (hold).
 
 Both mode constraints read ``constraints/alic_common.sdc``, and that file
 takes the mean clock arrival at the port registers from the sign-off's

@@ -9,112 +9,111 @@ block `alic` is hardened flat on ASAP7 at 1.125 GHz (889 ps) with six SRAM
 macros, eight multiply-accumulate lanes, a global stall and a control ring
 node on its own 100 MHz clock.
 
-![Routed alic, flow run 21, the release run](runs/final.png)
+![Routed alic, flow run 23, the release run](runs/final.png)
 
-The picture shows the routed block of flow run 21, the release run: the
-descriptor SRAM at the west edge, the two kernel SRAMs stacked and the three transmit buffers side
-by side in the west half, with their pins facing east, and the logic in the
-east half. Blue, red and green are the signal wires on M5, M6 and M7.
-runs/placed_units.png shows the placed cells coloured by unit, the port
-sides and the clock trunk.
+The picture shows the routed block of flow run 23, the release run: the
+descriptor SRAM at the west edge, the two kernel SRAMs stacked and the three
+transmit buffers side by side in the west half, with their pins facing east,
+and the logic in the east half. Blue, red and green are the signal wires on
+M5, M6 and M7. runs/placed_units.png shows the placed cells of the same run
+coloured by unit, the port sides and the clock trunk.
 
 ## Targets and results
 
-The block is signed off: `signoff run signoff/alic.toml --record` gave
-**SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels,
-faults and record not applicable) on the routed database of flow run 21, the
-release run. Run 21 rebuilt the block from a clean checkout of commit 32fc131
-with an empty build/ through routing. Its ECO stage then failed (below), so
-the final stage, the sign-off, the project's checks and the views were run on
-the routed database without the ECO's edits, by the commands that
-`make signoff` would run, at commit 0534f45 (whose flow differs from 32fc131
-only in the ECO stage). The release therefore did not come from one
-uninterrupted `make signoff`, and `make signoff` still stops at the ECO
-stage. Figures are from run 21 unless the Run column says otherwise.
+The block is signed off. One `make signoff SIGNOFF_FLAGS="--record -j 7"`
+from a clean checkout of commit 2a3cb01 with an empty build/ (flow run 23,
+the release run) rebuilt it from synthesis through routing, the ECO stage and
+the GDS, and gave **SIGNOFF PASS** (28 checks passed, the lock check among
+them; frozen, antenna, rebuilt, levels, faults and record not applicable).
+The project's own checks and the hand-off views with their integration check
+passed in the same command, which ended with exit status 0 after 108
+minutes. Every figure below is from run 23 unless the Run column says
+otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup at SS (889 ps), functional mode | 0 | +21.6 ps, no failing endpoint (`fft_index[1]` to `u_group.setup_group[3]`) | sign-off, run 21 |
-| Hold at SS, TT and FF, both modes | 0 | +3.1 ps at FF, +15.5 ps at TT, +22.7 ps at SS | sign-off, run 21 |
-| Shift mode (5 ns) setup | 0 | +573 ps at SS | sign-off, run 21 |
-| No logic path from an input port to an output port | none | none (13 to `fft_ready` at the RTL freeze) | `make layout-check`, run 21 |
-| Stall tree and tap broadcast setup at SS, no exception (exit criterion 3) | 0 | stall +182.8 ps, broadcast +97.0 ps, no exception on either | `make stall-broadcast`, run 21 |
-| Throughput, 3,840 subcarriers | at most 15,360 cycles | 15,342 cycles | bench `workload`, run 21 |
-| Latency, input to output | at most 44 cycles | 42 cycles | bench `workload`, `gaps`, run 21 |
+| Core clock setup at SS (889 ps), functional mode | 0 | +14.7 ps, TNS 0 (`u_frame.step[1]` to `u_transmit.tx0.ram/addr_in[4]`); +138.8 ps at TT, +185.1 ps at FF | sign-off, run 23 |
+| Hold at SS, TT and FF, both modes | 0 | +27.3 ps at SS, +17.8 ps at TT, +9.2 ps at FF, the same in both modes | sign-off, run 23 |
+| Shift mode (5 ns) setup | 0 | +593.5 ps at SS | sign-off, run 23 |
+| No logic path from an input port to an output port | none | none (13 to `fft_ready` at the RTL freeze) | `make layout-check`, run 23 |
+| Stall tree and tap broadcast setup at SS, no exception (exit criterion 3) | 0 | stall +132.8 ps, broadcast +148.9 ps, no exception on either | `make stall-broadcast`, run 23 |
+| Throughput, 3,840 subcarriers | at most 15,360 cycles | 15,342 cycles | bench `workload`, run 23 |
+| Latency, input to output | at most 44 cycles | 42 cycles | bench `workload`, `gaps`, run 23 |
 | Lanes | 6 to 12 | 8 | bench `workload` |
 | Random stalls on every interface | output identical to the unstalled run | identical | bench `stalls` (two seeds) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off, run 21 |
-| Line and branch coverage | 90% | 100%, 100% | sign-off, run 21 |
-| Cells | planned 50,000 placed | 38,847 synthesized, 43,582 placed (36,854 logic), 6,152 registers | sign-off, run 21 |
-| Die (locked outline) | at most 22,588 um2, 2:1, 53% starting utilization | 212.544 x 106.272 um (22,587.5 um2), 53.0% starting, 58.2% placed | sign-off and `make layout-check`, run 21 |
-| SLVT share of cells | at most 35% | 17.5% | `make layout-check`, run 21 |
-| Clock insertion delay, core_clk | at most 350 ps | 320.2 ps at SS, 217.3 ps at FF | `make clock-tree`, run 21 |
-| Clock skew, core_clk | at most 80 ps | 57.3 ps at SS, 44.4 ps at FF | `make clock-tree`, run 21 |
-| Clock insertion delay and skew, ring_clk | 350 ps, 80 ps | 159.2 ps and 28.2 ps at SS | `make clock-tree`, run 21 |
-| Port register skew | 5% of the period (44.45 ps) | 26.8 ps at SS, 0 of 235 port registers over | sign-off, run 21 |
-| Clock slew at TT | 60 ps | 48.9 ps | sign-off, run 21 |
-| Slew and capacitance | 320 ps, 23.04 fF (Liberty) | 285 ps, 12.7 fF | sign-off, run 21 |
-| Power at the workload | none stated | 51.8 mW at TT, of which 36.0 mW in the SRAMs and 3.1 mW in the clock | sign-off, run 21 |
-| Static IR drop per rail | at most 3% | 0.85% VDD, 0.94% VSS (6.6 mV) | sign-off, run 21 |
-| Routing | no marker | 0 markers | sign-off, run 21 |
-| DRC, LVS | clean | clean (23,923 markers of rules that stock blocks break are not judged) | sign-off, run 21 |
-| Scan chains | 8, flushed | 8 chains (799 or 800 flops on clk, 549 on ring_clk), all pass | `make scan-flush`, run 21 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off, run 23 |
+| Line and branch coverage | 90% | 100%, 100% | sign-off, run 23 |
+| Cells | planned 50,000 placed | 38,847 synthesized, 43,801 placed (36,854 logic), 6,152 registers | sign-off, run 23 |
+| Die (locked outline) | at most 22,588 um2, 2:1, 53% starting utilization | 212.544 x 106.272 um (22,587.5 um2), 53.0% starting, 58.2% placed | sign-off and `make layout-check`, run 23 |
+| SLVT share of cells | at most 35% | 17.4% | `make layout-check`, run 23 |
+| Clock insertion delay, core_clk | at most 350 ps | 304.8 ps at SS, 200.9 ps at FF | `make clock-tree`, run 23 |
+| Clock skew, core_clk | at most 80 ps | 53.4 ps at SS, 40.8 ps at FF (derated spread 93.4 and 65.4 ps) | `make clock-tree`, run 23 |
+| Clock insertion delay and skew, ring_clk | 350 ps, 80 ps | 156.7 ps and 26.0 ps at SS, 93.6 ps and 20.8 ps at FF | `make clock-tree`, run 23 |
+| Port register skew | 5% of the period (44.45 ps) | 14.8 ps at FF, 13.6 ps at SS, 0 of 234 port registers over | sign-off, run 23 |
+| Clock slew at TT | 60 ps | 42.2 ps | sign-off, run 23 |
+| Slew and capacitance | 320 ps, 23.04 fF (Liberty) | 254.6 ps, 11.3 fF | sign-off, run 23 |
+| Power at the workload | none stated | 51.2 mW at TT, of which 36.0 mW in the SRAMs and 2.9 mW in the clock | sign-off, run 23 |
+| Static IR drop per rail | at most 3% | 0.92% VDD (6.5 mV), 0.86% VSS | sign-off, run 23 |
+| Routing | no marker | 0 markers | sign-off, run 23 |
+| DRC, LVS | clean | clean (25,440 markers of 16 rules that stock blocks break are not judged) | sign-off, run 23 |
+| Scan chains | 8, flushed | 8 chains (799 or 800 flops on clk, 549 on ring_clk), all pass | `make scan-flush`, run 23 |
+| Hand-off views against the block's own timing | within 45 ps on 17 ports | 37.0 ps at SS, 17.7 ps at FF | `make integration-check`, run 23 |
 
 ## Status
 
-Closed (SIGNOFF PASS on run 21):
+Closed (SIGNOFF PASS on run 23, from one `make signoff`):
 - the specification (doc/), the reference model, the full-size RTL, the
   self-checking testbench with its eleven runs, mutants and coverage (in CI);
 - the registered `fft_ready` (design review R3-1 to R3-5), the clock trunk
   and gate-level tree, the buffered scan ports, the frozen outline, the gap
   between the stacked kernel SRAMs and the repair margins;
+- the FFT port registers held beside their pins (an inclusive region at the
+  west edge, *Specification*, section Floorplan and clocking), which closed
+  the integration check's miss of run 21 at SS;
+- the ECO stage: an edit step and a route step that routes the edits with
+  their neighbours and holds the rest of the die, proved on run 21's routed
+  database with 2 and 24 new cells (run 22). On run 23 it had nothing to
+  repair;
 - every sign-off check, and the project's clock-tree, scan flush, layout,
-  four-state and stall and broadcast checks;
-- the hand-off views of run 21 (Release 1.0).
+  four-state, stall and broadcast, and integration checks;
+- the hand-off views of run 23 (Release 1.0).
 
-Open, each listed in `signoff/pending` under a key of the project's own:
-- `eco_stage`: the ECO stage fails on run 21. Its first routing round left
-  three M2 shorts against held nets, and four versions of its second round
-  stopped in the router (run record *ECO on the routed database*). On run 18
-  (run 16's database) the stage worked, and on run 20 it had nothing to do.
-  Because of it, `make signoff` from a clean checkout stops at the ECO stage,
-  and the release was completed by hand as described above.
-- `integration_check`: at SS the timing view allows `fft_i[3]` and
-  `fft_q[9]` 72.2 and 62.4 ps later than the block's own timing, against a
-  45 ps margin (the fast view passes, with at most 28.0 ps). The view is optimistic there.
-- `port_registers`: the FFT input register lies 13 to 112 um from the west
-  edge, against the specification's rule of a register next to its pin. Its
-  long port nets are the likely cause of the previous item.
+Open: nothing is on the pending list (`signoff/pending` is empty). The
+weaknesses below stand.
 
 RTL freeze is declared at the RTL of commit f4ff27e. Two changes were made
 since, each with its reason in *Specification* and *Design review*. The CI
 (`.ci/run`, which runs `make test`) passed from a clean clone with an empty
-HOME at commit dc19045. It does not run the back end.
+HOME at commit 3d80eb0, whose files other than the run records are those of
+2a3cb01. It does not run the back end.
 
 ## Release 1.0
 
 Release 1.0 is tagged `v1.0`. It contains the RTL, the testbench and model,
 the constraints, the flow and its checks, the sign-off configuration and
 the run records of this repository, and the hand-off views below, which
-`make views` rebuilds into build/views.
+`make views` rebuilds into build/views. The tag first stood at commit
+17f5bf3 (flow run 21), whose final stage, sign-off and views had been run by
+hand past a failing ECO stage, and whose integration check failed at SS. It
+was moved to the commit that records run 23; 17f5bf3 keeps the tag
+`v1.0-rc1`.
 
 | | |
 |---|---|
-| Flow commit through routing | 32fc131 (clean checkout, empty build/) |
-| Final stage, sign-off, checks and views | commit 0534f45, on run 21's routed database without the ECO's edits |
-| Run | flow run 21 (runs/runs.rst), figures in runs/signoff.csv |
-| Verdict | SIGNOFF PASS |
-| Not met | one uninterrupted `make signoff` (stops at the ECO stage), and the integration check at SS |
+| Flow commit | 2a3cb01 (clean checkout, empty build/, one `make signoff SIGNOFF_FLAGS="--record -j 7"`) |
+| Run | flow run 23 (runs/runs.rst, excerpt in runs/run23_signoff.txt), figures in runs/signoff.csv |
+| Verdict | SIGNOFF PASS, and every project check and the integration check passed |
+| Not met | nothing on the pending list |
 
 | View | File | Size (bytes) |
 |---|---|---|
-| Layout, routed and filled, SRAMs as empty cells | alic.gds | 56,884,784 |
-| Abstract | alic.lef | 42,949 |
-| Timing view at SS | alic_slow.lib | 213,795 |
-| Timing view at FF | alic_fast.lib | 213,375 |
-| Netlist with scan | alic.v | 5,419,923 |
-| Parasitics at SS and FF | alic_slow.spef, alic_fast.spef | 60,096,434 each |
-| Constraints, functional and shift modes | alic_func.sdc, alic_shift.sdc | 250,902 and 249,774 |
+| Layout, routed and filled, SRAMs as empty cells | alic.gds | 55,617,912 |
+| Abstract | alic.lef | 42,909 |
+| Timing view at SS | alic_slow.lib | 213,650 |
+| Timing view at FF | alic_fast.lib | 213,170 |
+| Netlist with scan | alic.v | 5,436,377 |
+| Parasitics at SS and FF | alic_slow.spef, alic_fast.spef | 58,134,786 each |
+| Constraints, functional and shift modes | alic_func.sdc, alic_shift.sdc | 252,467 and 242,859 |
 | Reference model | model/ | |
 
 *Integration* describes how to place, clock, reset, test and power the block
@@ -138,8 +137,8 @@ Verilog, KLayout and Python 3 with PyYAML.
 rerun when the content of their inputs changes (flow/run_stage.py keeps a
 hash of each stage's RTL, constraints, settings and scripts). The stages are
 synth, floorplan, global-place, place, scan (chain stitching), cts (trunk and
-tree), grt, route, eco (repairs on the extracted routed block, and routing of
-the touched nets only) and final (density fill, extraction, reports and GDS).
+tree), grt, route, eco (repairs on the extracted routed block, then routing of
+the touched nets and their neighbours, with the rest held) and final (density fill, extraction, reports and GDS).
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's main figures to
 runs/signoff.csv, which later runs are compared with.
 
@@ -154,15 +153,15 @@ Only the verdict SIGNOFF PASS of `signoff` signs the design off, and the
 checks that it makes are not repeated here. The project's own checks cover
 what it does not measure:
 
-| Check | Script | Result on run 21 |
+| Check | Script | Result on run 23 |
 |---|---|---|
-| Scan flush through all eight chains at the 5 ns shift clock | tests/scan_flush/run.sh | pass, 8 of 8 chains, once the simulation had a model of ICGx5 (the first run stopped on the missing model) |
+| Scan flush through all eight chains at the 5 ns shift clock | tests/scan_flush/run.sh | pass, 8 of 8 chains (on run 21 it first stopped on a missing model of ICGx5, added in 0cf797b) |
 | Insertion delay and skew at SS and FF over every register and SRAM clock pin | flow/check_clock_tree.tcl | pass |
 | Outline, utilization, macros, pin sides and layers, signal layers, SLVT share, chains | flow/check_floorplan.py | pass |
 | Constraints of both modes with a clean check_setup, and no logic path from an input port to an output port | flow/check_constraints.tcl | pass |
 | No control output unknown after reset (four-state, Icarus), also with a beat held from time 0 | tests/four_state/run.sh | pass |
 | Stall tree and tap broadcast at SS with no exception on them | flow/check_stall_broadcast.tcl | pass |
-| Hand-off views in a generated top: arcs, pins, endpoints and 17 ports against the block | flow/integration/run.sh | fail at SS (72.2 ps on `fft_i[3]` against 45 ps) |
+| Hand-off views in a generated top: arcs, pins, endpoints and 17 ports against the block | flow/integration/run.sh | pass, 37.0 ps at SS and 17.7 ps at FF at most (failed on run 21 at SS: 72.2 ps on `fft_i[3]`) |
 
 Each of these checks was seen to fail once on a broken input: the scan flush
 on a netlist with two SI connections of chain 3 swapped, the clock tree check
@@ -212,8 +211,13 @@ Other weaknesses found so far:
   latest path. On flow run 16 the earliest change came up to 225 ps sooner at
   SS than the view shows, so hold at the chip on the block's outputs needs
   flat timing or that allowance (*Integration*, section Hand-off views).
-- The ECO stage repairs hold to 5 ps on the flow's own extraction, not to the
-  sign-off's figure.
+- The ECO stage repairs on the flow's own extraction, not on the sign-off's
+  figures, and only where a corner's slack is below 0 ps. Its repair has no
+  parasitics for the nets that it edits, and its route step also moves the
+  wires of the neighbours that it frees: forced to repair hold to 10 ps on
+  run 21's database, it ended at +2.08 ps on an SRAM input (run 22). On the
+  release run it made no edit, so its route step has run on the databases of
+  runs 16 and 21 only.
 - Every figure that involves an SRAM path rests on the typical-only SRAM
   views and is an estimate.
 
