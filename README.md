@@ -216,8 +216,8 @@ Other weaknesses found so far:
   parasitics for the nets that it edits, and its route step also moves the
   wires of the neighbours that it frees: forced to repair hold to 10 ps on
   run 21's database, it ended at +2.08 ps on an SRAM input (run 22). On the
-  release run it made no edit, so its route step has run on the databases of
-  runs 16 and 21 only.
+  release run it made no edit, so the route step of commit 2a3cb01 has run on
+  run 21's database only (run 22), and never inside a whole `make signoff`.
 - Every figure that involves an SRAM path rests on the typical-only SRAM
   views and is an estimate.
 
