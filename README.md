@@ -84,8 +84,8 @@ weaknesses below stand.
 RTL freeze is declared at the RTL of commit f4ff27e. Two changes were made
 since, each with its reason in *Specification* and *Design review*. The CI
 (`.ci/run`, which runs `make test`) passed from a clean clone with an empty
-HOME at commit 3d80eb0, whose files other than the run records are those of
-2a3cb01. It does not run the back end.
+HOME at commit 8a05224, whose flow and design files are those of 2a3cb01. It
+does not run the back end.
 
 ## Release 1.0
 
