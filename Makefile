@@ -5,12 +5,12 @@ SIGNOFF ?= signoff
 CONFIG = signoff/alic.toml
 RESULTS = build/flow/results/asap7/alic/base
 
-.PHONY: test model cases bench function four-state synth floorplan global-place place scan cts grt route eco final \
+.PHONY: test model cases bench function four-state synth floorplan global-place spares place scan cts grt route eco final \
         early floorplan-check signoff signoff-run scan-flush clock-tree layout-check views integration-check \
         stall-broadcast clean
 
 # Continuous integration
-test: model cases function four-state global-place early floorplan-check
+test: model cases function four-state spares early floorplan-check
 
 # Reference model self-test
 model:
@@ -33,15 +33,15 @@ four-state:
 	tests/four_state/run.sh
 
 # Flow stages, rerun when their inputs' content changes
-synth floorplan global-place place scan cts grt route eco final:
+synth floorplan global-place spares place scan cts grt route eco final:
 	$(PYTHON) flow/run_stage.py $@
 
 # Constraints and taps on the globally placed database
-early: global-place
+early: spares
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # Floorplan and flow settings against the plan
-floorplan-check: global-place
+floorplan-check: spares
 	$(PYTHON) flow/run_stage.py check --on 3_3_place_gp.odb
 
 # Whole sign-off from the routed database, then the project's own checks

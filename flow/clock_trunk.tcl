@@ -1,5 +1,6 @@
 # Clock trunk and gate-level sinks
 
+source flow/free_sites.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -35,21 +36,17 @@ proc group_center {group} {
   return [list $x $y]
 }
 
-# Put a trunk buffer on the nearest row and site, and fix it there
-# The tree builder moves an unfixed driver of a clock net to the middle of its sinks.
+# Put a trunk buffer on the free sites nearest a point, and fix it there
+# The tree builder moves an unfixed driver of a clock net to the middle of its sinks. Taps and spare cells are
+# fixed as well, so the buffer keeps clear of them.
 proc place_on_site {inst x y} {
-  set best ""
-  foreach row [[ord::get_db_block] getRows] {
-    lassign [$row getOrigin] row_x row_y
-    set distance [expr {abs($row_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $row $distance]
-    }
+  set block [ord::get_db_block]
+  set found [nearest_free [$block getRows] [[$inst getMaster] getWidth] $x $y [fixed_boxes $block]]
+  if {$found eq ""} {
+    utl::error FLW 930 "No free sites for [$inst getName]."
   }
-  set row [lindex $best 0]
+  lassign $found row left
   lassign [$row getOrigin] row_x row_y
-  set site [[$row getSite] getWidth]
-  set left [expr {$row_x + $site * round(($x - [[$inst getMaster] getWidth] / 2 - $row_x) / double($site))}]
   $inst setOrient [$row getOrient]
   $inst setLocation $left $row_y
   $inst setPlacementStatus FIRM

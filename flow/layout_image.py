@@ -20,6 +20,7 @@ ROUTED_LAYERS = {
 
 # Units by instance prefix, in the order they are matched, with their colors
 UNITS = [
+    ("spare cells", ("spare_",), 0x000000),
     ("lanes", ("g_lane[",), 0x4472c4),
     ("window", ("u_window.",), 0xed7d31),
     ("kernel unit", ("u_kernel.",), 0x70ad47),
@@ -30,6 +31,7 @@ UNITS = [
     ("stall", ("u_stall.",), 0xff0000),
     ("control and ring", ("u_control.",), 0x636363),
 ]
+SPARE = 0
 OTHER_COLOR = 0xd9d9d9
 MACRO_COLOR = 0x404040
 CLOCK_COLOR = 0xe00080
@@ -234,7 +236,7 @@ def units_picture():
             votes = collections.Counter()
             for cells in neighbours[name]:
                 for other in cells:
-                    if label.get(other) is not None:
+                    if label.get(other) not in (None, SPARE):
                         votes[label[other]] += 1
             if votes:
                 changes[name] = votes.most_common(1)[0][0]
@@ -268,6 +270,17 @@ def units_picture():
         unit = label[name]
         target = other if unit is None else layers[unit]
         cell.shapes(target).insert(pya.DBox(x / units, y / units, x / units + size_x, y / units + size_y))
+
+    # Frame each spare cluster
+    clusters = {}
+    for name, (master, x, y, orient) in components.items():
+        if label[name] == SPARE and master in sizes:
+            cluster = re.match(r"spare_\d+", name).group(0)
+            box = pya.DBox(x / units, y / units, x / units + sizes[master][0], y / units + sizes[master][1])
+            clusters[cluster] = clusters[cluster] + box if cluster in clusters else box
+    spare_frame = add_layer(view, layout, 6, 0x000000, 0x000000, width_px=2)
+    for box in clusters.values():
+        cell.shapes(spare_frame).insert(box.enlarged(1.0, 1.0))
 
     # Outline and name the macros
     outline = add_layer(view, layout, 2, MACRO_COLOR, 0xf2f2f2, dither=0, width_px=2)

@@ -41,7 +41,10 @@ lengths=$(awk '
 listed=$(grep -vc '^#' "$chain_list")
 flops=$(grep -cE '^ *SDFH[A-Za-z0-9_]+ ' "$netlist" || true)
 [ "$listed" -eq "$flops" ] || fail "chain list has $listed flops, netlist has $flops scan flops"
-echo "scan_flush: $flops scan flops, $lengths"
+listed_spares=$(grep -v '^#' "$chain_list" | awk '$3 ~ /^spare_/' | wc -l)
+spares=$(grep -cE '^ *SDFH[A-Za-z0-9_]+ +spare_' "$netlist" || true)
+[ "$listed_spares" -eq "$spares" ] || fail "chain list has $listed_spares spare flops, netlist has $spares"
+echo "scan_flush: $flops scan flops ($spares of them spares), $lengths"
 
 # Build the cell models from the Liberty
 # Every corner has the same functions, so the TT files of the three VTs are enough. The SRAMs are
