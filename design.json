@@ -73,7 +73,8 @@
       "+test=reset_ring",
       "+test=ring +seed=3",
       "+test=errors",
-      "+test=race"
+      "+test=race",
+      "+test=rate"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,7 +10,7 @@ IDs R2 from the second. IDs R3 come from a review of the change to a
 registered ``fft_ready``, made after flow run 16 missed the 150 ps
 port-to-port path from ``fft_index`` to ``fft_ready`` at SS. The testbench runs are named as in the testbench
 (``workload``, ``stalls``, ``gaps``, ``bursts``, ``reset_core``,
-``reset_ring``, ``ring``, ``errors``, ``race``). IDs T come from the
+``reset_ring``, ``ring``, ``errors``, ``race``, ``rate``). IDs T come from the
 testbench itself.
 
 .. list-table::
@@ -192,7 +192,10 @@ testbench itself.
      - Serious
      - Ring accesses take any cycle in which the pipeline issues no read,
        stalled cycles included.
-     - ``ring`` (table reads with a group held open)
+     - ``ring`` (table reads with a group held open), ``rate`` (12 table
+       reads while the FFT holds a group open for 2,000 cycles). In every
+       run, a command sent while the FFT holds a group open must be
+       answered within 16 ring cycles, and an idle core answers in 6
    * - T2
      - A ``CONTROL`` write close to a start of symbol could apply to that
        symbol or the next, and no test showed that a symbol never sees a
@@ -201,6 +204,17 @@ testbench itself.
      - No change to the design. The outcome is stated as order free in
        *Interface*, section Enable.
      - ``race``
+   * - T3
+     - No run paced the mapper at one upstream symbol of 1,920 points in
+       each 20 us symbol (22,497 cycles), so a ``map_ready`` that could not
+       keep that rate would have passed every run.
+     - Minor
+     - No change to the design. The run ``rate`` releases each symbol's
+       points in bursts of 64 every 703 cycles while the downstream side
+       processes full symbols, and fails a symbol that is not taken within
+       its period.
+     - ``rate`` (each symbol taken by cycle 20,451 of 22,497, the last one
+       with its point 2047 by cycle 21,091)
    * - R3-1
      - With the FFT holding ``fft_valid`` high through the power-up reset, a
        ready register without a reset of its own stays unknown, and the
@@ -243,3 +257,43 @@ testbench itself.
      - Text corrected. Output values do not change, and the latency stays
        at most 42 cycles.
      - ``workload`` (``FIGURE symbol_cycles``), ``gaps``
+
+Surviving mutants
+-----------------
+
+The mutation check of the sign-off leaves four mutants alive. Each of them
+changes only timing that no port shows, or timing that *Interface* leaves
+free, so no run can fail on it. They stay listed here with the runs that
+were tried against them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Mutant
+     - Effect
+     - Runs tried
+   * - ``open_tag[0]`` stuck at 0 in the tag compare of stall cause 2
+       (``stall_control``)
+     - In every cycle in which the other terms of cause 2 hold, the tag of
+       the banked sums equals the open group's tag, so a wrong tag can only
+       drop stall cycles. Those cycles fall on an idle pipeline, with no
+       setup step, frame or lane stage in flight. Over the runs, cause 2
+       holds for about 13,800 cycles, all of this kind
+     - All twelve. Cause 2 holds in ``stalls``, ``gaps``, ``ring`` and
+       ``rate``
+   * - ``next_tag_q[1]`` stuck at 1 (``frame_control``)
+     - The same, through the tag of the banked sums
+     - As above
+   * - ``stall_q`` inverted as the hold condition of ``combine_tag_q``
+       (``frame_control``)
+     - The same, through the tag of the banked sums
+     - As above
+   * - ``fill_q[26]`` stuck at 1 in the packer's test for a cleared buffer
+       (``tx_packer``)
+     - The packer may fill buffer 2 where it would fill another free buffer
+       that is not fully cleared either. Only ``map_ready`` moves, by at
+       most one clearing pass of 256 cycles at the start of a symbol.
+       *Interface* lets ``map_ready`` be low in any cycle, and ``rate``
+       leaves about 1,400 cycles of each period spare
+     - All twelve, with ``rate`` for the mapper's rate

@@ -207,7 +207,9 @@ Upstream path
 -------------
 
 The mapper presents each upstream symbol as points in strictly ascending
-``map_index`` order, the first with ``map_sos`` high. A symbol with no point
+``map_index`` order, the first with ``map_sos`` high. A symbol carries at
+most 1,920 points, and the block takes them all within the symbol's 20 us
+period. A symbol with no point
 in the band is presented as one zero point. Points not presented read as
 zero.
 

@@ -18,6 +18,7 @@ FOREIGN = 1 << 15
 PULSE = 1 << 16
 RACE = 1 << 17
 VARIANT = 1 << 18
+GROUP_HOLD = 1 << 19
 DELAY_SHIFT = 20
 
 STALL_FFT = 1
@@ -43,6 +44,13 @@ HEADER = [
     "options", "pulse_pointer", "held_symbol", "held_from", "held_to", "ahead_symbol", "ahead_from",
     "map_hold_symbol", "map_hold_from", "stall_hold_at", "stall_hold_cycles",
 ]
+
+# Later fields, left out of the cases that leave them all at zero. The bench reads a missing field as zero.
+LATE_HEADER = ["map_period", "map_burst", "map_burst_gap", "open_hold_at", "open_hold_cycles"]
+HEADER += LATE_HEADER
+
+# Cycles of one 20 us symbol at 889 ps
+SYMBOL_CYCLES = 22497
 
 
 def kernel_address(symbol, zone, tap):
@@ -346,7 +354,8 @@ class Case:
                 for line in lines:
                     handle.write(line + "\n")
 
-        emit("header.mem", ["%08x // %s" % (self.header[key], key) for key in HEADER])
+        fields = HEADER if any(self.header[key] for key in LATE_HEADER) else HEADER[:-len(LATE_HEADER)]
+        emit("header.mem", ["%08x // %s" % (self.header[key], key) for key in fields])
         emit("fft.mem", ["%012x" % pack_fft(*beat) for beat in self.fft])
         emit("eq.mem", ["%012x" % pack_fft(*beat) for beat in self.eq])
         emit("eq_late.mem", ["%012x" % pack_fft(*beat) for beat in self.eq_late])
@@ -748,9 +757,42 @@ def race():
     return case
 
 
+def rate():
+    case = Case("rate", 10)
+    zones = [10, 25]
+    for zone in zones:
+        case.load_zone(zone, case.taps(), case.taps())
+    case.load_band(range(8, 248), zones)
+    case.write(CONTROL, 1)
+
+    # One upstream symbol of 1,920 points every 20 us, released in bursts of 64 points every 703 cycles.
+    # The bench requires every point of a symbol to be taken within its period.
+    windows, upstream = regular_timeline(4, 3)
+    case.add_upstream([case.band_points(64, 1920) for _ in upstream])
+    case.add_timing(windows, upstream)
+    case.header["map_period"] = SYMBOL_CYCLES
+    case.header["map_burst"] = 64
+    case.header["map_burst_gap"] = SYMBOL_CYCLES // 32
+    for _ in windows[:2]:
+        case.add_symbol(range(128, 128 + 3840))
+
+    # Hold the FFT after slots 0 to 2 of group 150 in symbol 1, and read every table meanwhile
+    case.header["open_hold_at"] = case.symbol_position(1) + 8 * 150 + 3 - 128
+    case.header["open_hold_cycles"] = 2000
+    for number in range(12):
+        address = kernel_address(number & 1, zones[(number >> 1) & 1], (number * 5) % 16)
+        if number % 3 == 2:
+            address = 0x400 + 8 + 19 * number
+        case.read(address, flags=GROUP_HOLD)
+    case.add_symbol(range(128, 448))
+    case.final_reads()
+    case.finish()
+    return case
+
+
 def main():
     print("writing cases to tests/cases")
-    cases = [workload(), gaps(), bursts(), reset_core(), reset_ring(), ring(), errors(), race()]
+    cases = [workload(), gaps(), bursts(), reset_core(), reset_ring(), ring(), errors(), race(), rate()]
     for case in cases:
         case.write_files()
     print("%d cases written" % len(cases))

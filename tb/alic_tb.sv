@@ -9,7 +9,7 @@ module alic_tb #(
   localparam int TIM_SIZE = 256;
   localparam int RING_SIZE = 2048;
   localparam int SYMBOL_SIZE = 256;
-  localparam int HEADER_SIZE = 34;
+  localparam int HEADER_SIZE = 40;
   localparam int DETAIL_LIMIT = 12;
   localparam int COMMAND_LIMIT = 4;
 
@@ -57,6 +57,11 @@ module alic_tb #(
   localparam int MAP_HOLD_FROM = 30;
   localparam int STALL_HOLD_AT = 31;
   localparam int STALL_HOLD_CYCLES = 32;
+  localparam int MAP_PERIOD = 33;
+  localparam int MAP_BURST = 34;
+  localparam int MAP_BURST_GAP = 35;
+  localparam int OPEN_HOLD_AT = 36;
+  localparam int OPEN_HOLD_CYCLES = 37;
 
   // Case options
   localparam int OPTION_POINTER = 0;
@@ -74,6 +79,10 @@ module alic_tb #(
   // Cycles that the mapper still waits after the start that releases its held symbol
   localparam int MAP_HOLD_MARGIN = 8;
 
+  // Ring cycles from a command's slot to its response while the FFT holds a group open. An idle core
+  // answers in 6, and the rest covers earlier commands still in the FIFO and a frame that reads the table.
+  localparam int OPEN_ANSWER_CYCLES = 16;
+
   // Ring entry flags
   localparam int BACKGROUND = 12;
   localparam int BURST = 13;
@@ -82,6 +91,7 @@ module alic_tb #(
   localparam int PULSE = 16;
   localparam int RACE = 17;
   localparam int VARIANT = 18;
+  localparam int GROUP_HOLD = 19;
 
   // Random streams
   localparam int STREAM_FFT = 0;
@@ -244,6 +254,22 @@ module alic_tb #(
   bit first_access_pending [0:2];
   bit stall_hold_done;
   longint fft_hold_until;
+
+  // Ring commands against a group that the FFT holds open
+  longint open_since;
+  bit open_hold_done;
+  longint open_hold_until;
+  longint sent_at [0:RING_SIZE-1];
+  longint sent_open [0:RING_SIZE-1];
+  bit answered_open [0:RING_SIZE-1];
+  int open_answers;
+  int open_slowest;
+
+  // Mapper pacing
+  longint pace_origin;
+  int map_wait;
+  int map_wait_max;
+  int late_symbol;
 
   // FFT port rules
   int sync_edges;
@@ -662,6 +688,7 @@ module alic_tb #(
       if (fft_valid && fft_ready) begin
         accept_fft();
       end
+      check_map_pace(map_valid && map_ready);
       if (map_valid && map_ready) begin
         if (map_sos) begin
           upstream_started++;
@@ -678,7 +705,71 @@ module alic_tb #(
         check_eq();
       end
     end
+    track_open_group();
   end
+
+  // Follow the group that the FFT holds open, with no beat presented
+  task automatic track_open_group();
+    if (running && rst_n && clock_enable && group_known && !group_closed && !fft_valid) begin
+      if (open_since < 0) begin
+        open_since = cycle;
+      end
+    end else begin
+      open_since = -1;
+    end
+  endtask
+
+  // Release the mapper's points in bursts, one upstream symbol per period
+  function automatic longint map_release(input int position);
+    int symbol;
+    if (header[MAP_PERIOD] == 0) begin
+      return 0;
+    end
+    symbol = upstream_of(position);
+    if (symbol < 0) begin
+      return 0;
+    end
+    return pace_origin + longint'(symbol) * header[MAP_PERIOD]
+           + longint'((position - upstream_position[symbol]) / header[MAP_BURST]) * header[MAP_BURST_GAP];
+  endfunction
+
+  function automatic int upstream_end(input int symbol);
+    return symbol + 1 < upstream_count ? upstream_position[symbol + 1] : map_count;
+  endfunction
+
+  // Check that every paced point is taken within the period of its upstream symbol
+  task automatic check_map_pace(input bit accepted);
+    int symbol;
+    longint period_start;
+    if (header[MAP_PERIOD] == 0 || map_next >= map_end) begin
+      return;
+    end
+    symbol = upstream_of(map_next);
+    if (symbol < 0) begin
+      return;
+    end
+    period_start = pace_origin + longint'(symbol) * header[MAP_PERIOD];
+    if (map_valid && !accepted) begin
+      map_wait++;
+    end
+    if (cycle > period_start + header[MAP_PERIOD] && late_symbol < symbol) begin
+      late_symbol = symbol;
+      fail($sformatf("upstream symbol %0d not taken within its period of %0d cycles, %0d of its points left",
+                     symbol, header[MAP_PERIOD], upstream_end(symbol) - map_next));
+    end
+    if (accepted) begin
+      if (map_wait > map_wait_max) begin
+        map_wait_max = map_wait;
+      end
+      map_wait = 0;
+      if (map_next == upstream_end(symbol) - 1) begin
+        $display("[%0d] upstream symbol %0d: %0d points taken by cycle %0d of its %0d, longest wait for map_ready %0d cycles",
+                 cycle, symbol, upstream_end(symbol) - upstream_position[symbol], cycle - period_start,
+                 header[MAP_PERIOD], map_wait_max);
+        map_wait_max = 0;
+      end
+    end
+  endtask
 
   // Core port driving
   task automatic drive_fft();
@@ -695,7 +786,7 @@ module alic_tb #(
     if (beat[44] && !symbol_may_start(symbols_started)) begin
       return;
     end
-    if (cycle < fft_hold_until || stalled(STREAM_FFT)) begin
+    if (cycle < fft_hold_until || cycle < open_hold_until || stalled(STREAM_FFT)) begin
       return;
     end
     fft_offered = 1;
@@ -719,7 +810,7 @@ module alic_tb #(
       return;
     end
     map_valid = 1'b0;
-    if (map_next >= map_end || map_held() || stalled(STREAM_MAP)) begin
+    if (map_next >= map_end || map_held() || cycle < map_release(map_next) || stalled(STREAM_MAP)) begin
       return;
     end
     if (header[OPTIONS][OPTION_MAP_HOLD] && map_next == header[MAP_HOLD_FROM]) begin
@@ -755,6 +846,16 @@ module alic_tb #(
     end
   endtask
 
+  // Hold the FFT inside a group, so that ring commands meet a group that stays open
+  task automatic start_open_hold();
+    if (!open_hold_done && header[OPEN_HOLD_CYCLES] != 0 && fft_next >= header[OPEN_HOLD_AT]) begin
+      open_hold_done = 1;
+      open_hold_until = cycle + header[OPEN_HOLD_CYCLES];
+      $display("[%0d] FFT holds the group of index %0d open for %0d cycles, %0d ring commands answered so far",
+               cycle, previous_index, header[OPEN_HOLD_CYCLES], answered);
+    end
+  endtask
+
   task automatic drive_eq();
     if (!eq_hold_done && header[EQ_HOLD_CYCLES] != 0 && eq_next >= header[EQ_HOLD_AT]) begin
       eq_hold_done = 1;
@@ -767,6 +868,7 @@ module alic_tb #(
   always @(negedge clk) begin
     if (running) begin
       start_stall_hold();
+      start_open_hold();
       drive_fft();
       drive_map();
       drive_tim();
@@ -847,6 +949,13 @@ module alic_tb #(
       note_race(int'(slot_mem[found][11:0]) - 1, word == response_late_mem[found] ? LATE : EARLY,
                 $sformatf("ring response %013h", word));
     end
+    if (sent_open[found] >= 0 && sent_open[found] == open_since) begin
+      answered_open[found] = 1;
+      open_answers++;
+      if (ring_cycle - sent_at[found] > open_slowest) begin
+        open_slowest = int'(ring_cycle - sent_at[found]);
+      end
+    end
     entry_state[found] = ANSWERED;
     answered++;
     last_progress = $realtime;
@@ -890,6 +999,7 @@ module alic_tb #(
           probes_retried++;
         end
         entry_state[sampled_entry] = RETRIED;
+        sent_open[sampled_entry] = -1;
         retry_queue.push_back(sampled_entry);
         retry_due.push_back(ring_cycle + ROUND_TRIP - 1);
         retried++;
@@ -907,6 +1017,27 @@ module alic_tb #(
       match_response(out_word);
     end
     advance_prefix();
+  endtask
+
+  // Check that no command waits for the FFT to close its group
+  task automatic watch_open_commands();
+
+    // A stopped core clock ends the hold here, because no core edge comes to end it
+    if (!clock_enable) begin
+      open_since = -1;
+    end
+    for (int entry = done_prefix; entry < program_next; entry++) begin
+      if (sent_open[entry] < 0) begin
+        continue;
+      end
+      if (sent_open[entry] != open_since || !(entry_state[entry] inside {INFLIGHT, TAKEN})) begin
+        sent_open[entry] = -1;
+      end else if (ring_cycle - sent_at[entry] > OPEN_ANSWER_CYCLES) begin
+        fail($sformatf("ring command %0d (%013h) unanswered after %0d ring cycles while the FFT holds the group of index %0d open",
+                       entry, command_mem[entry], ring_cycle - sent_at[entry], previous_index));
+        sent_open[entry] = -1;
+      end
+    end
   endtask
 
   // Follow the ring domain's view of the core reset, which holds until the second ring edge after rst_n rises
@@ -970,6 +1101,7 @@ module alic_tb #(
         slot_word[0] = ring_in_data;
         slot_entry[0] = sent_entry;
         slot_in_reset[0] = !rst_n;
+        watch_open_commands();
       end
 
       // Old responses are discarded once the ring side has seen the core reset
@@ -1004,6 +1136,9 @@ module alic_tb #(
     if (slot[STOP_CLOCK] && outstanding() > 0) begin
       return 0;
     end
+    if (slot[GROUP_HOLD]) begin
+      return open_hold_done;
+    end
     if (slot[BACKGROUND]) begin
       return symbols_started >= symbol && ring_cycle >= background_next;
     end
@@ -1028,6 +1163,10 @@ module alic_tb #(
     sent_entry = entry;
     if (reset_first_slot && entry != FILLER && !slot_mem[entry][FOREIGN]) begin
       reset_probe = entry;
+    end
+    if (entry != FILLER && !slot_mem[entry][FOREIGN]) begin
+      sent_at[entry] = ring_cycle;
+      sent_open[entry] = open_since;
     end
   endtask
 
@@ -1264,6 +1403,15 @@ module alic_tb #(
                      probes_retried, core_resets));
     end
 
+    // Check that every command sent into the held group was answered before the FFT moved on
+    for (int entry = 0; entry < ring_count; entry++) begin
+      if (slot_mem[entry][GROUP_HOLD] && !answered_open[entry]) begin
+        fail($sformatf("ring command %0d (%013h) not answered while the FFT held its group open", entry, command_mem[entry]));
+      end
+    end
+    $display("%0d ring commands answered while the FFT held a group open, the slowest after %0d ring cycles",
+             open_answers, open_slowest);
+
     symbol_cycles = 0;
     for (int symbol = 0; symbol < symbol_count; symbol++) begin
       if (symbol_beats[symbol] >= 3840 && symbol_last[symbol] - symbol_first[symbol] > symbol_cycles) begin
@@ -1366,6 +1514,15 @@ module alic_tb #(
     end
     stall_hold_done = 0;
     fft_hold_until = 0;
+    open_since = -1;
+    open_hold_done = 0;
+    open_hold_until = 0;
+    open_answers = 0;
+    open_slowest = 0;
+    pace_origin = 0;
+    map_wait = 0;
+    map_wait_max = 0;
+    late_symbol = -1;
     group_known = 0;
     group_closed = 0;
     previous_index = 12'h0;
@@ -1420,6 +1577,9 @@ module alic_tb #(
     for (int entry = 0; entry < ring_count; entry++) begin
       entry_state[entry] = UNSENT;
       lost_allowed[entry] = 0;
+      sent_at[entry] = 0;
+      sent_open[entry] = -1;
+      answered_open[entry] = 0;
     end
     $display("test %s on case %s, seed %0d, clk %0.3f ns, test_mode %0d, %0d fft beats, %0d map beats, %0d timing words, %0d ring words",
              test_name, case_name, seed, period_ns, bypass_resets, fft_count, map_count, tim_count, ring_count);
@@ -1435,6 +1595,7 @@ module alic_tb #(
     #(clock_high_ns / 2.0);
     rst_n = 1'b1;
     running = 1;
+    pace_origin = cycle;
     retry_settle = ring_cycle + RETRY_SETTLE;
     last_progress = $realtime;
     $display("[%0d] resets released", cycle);
