@@ -373,6 +373,11 @@ that is, when the next ``map_sos`` beat is presented or the point at index
 2047 is accepted. The three buffers rotate: while two hold the pair A and B in
 use, the mapper fills the third.
 
+An upstream symbol carries at most 1,920 points. The mapper path must take
+all of them within each 20 us symbol (22,497 cycles), whether the mapper
+sends them in one run or in bursts spread over the period. The testbench run
+``rate`` checks this rate.
+
 The timing-word FIFO holds four words. When the group former accepts the
 first beat of a downstream symbol, no frame is reading any transmit buffer.
 The alignment unit then takes the next word, waiting for it through stall
@@ -545,7 +550,9 @@ so that no chain mixes clocks. ``SDFHx1`` has only a ``QN`` output, so every
 flop inverts the shifted data, and a chain of odd length delivers its input
 inverted at ``scan_out``. The scan shift simulation accounts for this.
 
-The flops of the reset synchronizers are the only flops without scan.
+The spare flops (see Spare cells) are scan flops on the clock tree too and
+join the chains like any other. The flops of the reset synchronizers are the
+only flops without scan.
 ``test_mode`` bypasses them, so that the reset pins act directly in test.
 Clock gates are wrappers around ``ICGx1_ASAP7_75t_R`` (or a larger ICG by
 load), with ``SE`` on ``scan_en``, so every gate passes the clock during
@@ -674,6 +681,80 @@ reports the derated spread, the latest late-derated arrival against the
 earliest early-derated one, for information. It exceeds the skew by about
 10% of the insertion delay.
 ``ring_clk`` has a small tree of its own at the ring node.
+
+Spare cells
+-----------
+
+The block carries spare cells in its base layers, so that a fault found
+after tape-out can be mended by a change of the metal and via layers alone.
+The flow places them right after global placement, so detailed placement,
+scan stitching and the clock tree all see them. Each cluster holds the
+cells below, all in LVT, the flavour of the registers and of most repair
+cells. A metal-only fix can't swap a cell's threshold voltage, so the spares
+come in the flavour that a timing fix would want.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``INVx2``
+     - 2
+     - A polarity error, or the select of a multiplexer
+   * - ``BUFx2``, ``BUFx4f``
+     - 1 each
+     - A hold delay, a repeater on a long net, or a fanout split
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - A missing term in a condition, or gating with an enable or a reset
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - A two-level condition in one cell
+   * - ``XOR2x1``
+     - 1
+     - A compare or parity bit, or a conditional inversion
+   * - ``AO22x1``
+     - 1
+     - A 2:1 multiplexer, with a spare inverter on the select. The library
+       has no multiplexer cell
+   * - ``SDFHx1``
+     - 1
+     - A missing state bit or pipeline stage
+
+The faults that such a fix can reach in this design are mostly in control.
+A wrong or missing term in a ready, valid or stall condition takes one or two
+gates. A select that picks the wrong source takes a multiplexer. A lost cycle
+of alignment takes a flop. The buffers also serve a hold miss that shows up
+only on silicon.
+
+The clusters lie on a grid of eight columns by four rows over the core.
+A grid point that falls on a macro is dropped, and the pin channel beside each
+SRAM takes one cluster at the macro's mid-height instead. Each lane and the
+window get a cluster of their own unless one lies within 10 um of their
+register centroid, and every other unit (kernel unit, transmit unit, group
+former, subcarrier FIFO and output stage, frame control, stall unit, control
+unit and ring node) gets one unless a cluster lies within 15 um of its
+centroid. One more cluster sits 3 um east of the FFT port region. A cluster
+fills about 3 um of two adjacent rows and is fixed on free sites, never over
+a tap. The flow stops if any unit's register centroid ends more than 20 um
+from its nearest cluster. The cluster nearest the ring node holds two more
+``SDFHx1`` on ``ring_clk``. The spares come to about 1% of the logic cells.
+
+Every input of a cluster's logic spares is tied low by a ``TIELOx1`` of its
+own, and their outputs are left open. The logic spares and that tie cell are
+dont_touch, so no repair removes, resizes or buffers them. The spare flops
+have their ``D`` pin on a second tie cell and their clock pin on ``clk`` (or
+``ring_clk``), so the clock tree takes them in like any free-running
+register. They are stitched into the scan chains, so a fix changes only
+their ``D`` and ``QN`` wiring and keeps the chains whole. They are left free
+of dont_touch, because the tree builder and the scan stitching must
+reconnect their pins. ``SDFHx1`` has no reset pin, and like every register
+of the block apart from the reset synchronizers, a spare flop gets a
+synchronous reset when it needs one. The fix feeds its ``D`` through a spare
+gate with the domain's synchronized reset (``core_reset`` or ``ring_reset``,
+active high), for example a ``NOR2x1`` of the inverted data and the reset.
 
 Power grid
 ----------
@@ -1059,7 +1140,7 @@ differ from the others only in the case ``race``, where a ``CONTROL`` write
 may land either side of a start of symbol. The bench then accepts either
 value, as long as no symbol mixes the two.
 
-``model/make_cases.py`` writes the eight cases from the model, and
+``model/make_cases.py`` writes the nine cases from the model, and
 ``make cases`` checks that they come out unchanged. To write them
 elsewhere, set the folder before you call it:
 
