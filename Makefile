@@ -7,7 +7,7 @@ RESULTS = build/flow/results/asap7/alic/base
 
 .PHONY: test model cases bench function four-state synth floorplan global-place spares place scan cts grt route eco final \
         early floorplan-check signoff signoff-run scan-flush clock-tree layout-check views integration-check \
-        stall-broadcast clean
+        stall-broadcast spare-check clean
 
 # Continuous integration
 test: model cases function four-state spares early floorplan-check
@@ -44,17 +44,19 @@ early: spares
 floorplan-check: spares
 	$(PYTHON) flow/run_stage.py check --on 3_3_place_gp.odb
 
-# Whole sign-off from the routed database, then the project's own checks
-# Each part runs even when an earlier one fails, so that one run lists every miss.
+# Hand-off views, the whole sign-off from the routed database, then the project's own checks
+# The views come first, because the sign-off compares them with the committed ones. Each part runs even when an
+# earlier one fails, so that one run lists every miss.
 signoff: final
 	status=0; \
+	$(MAKE) views || status=1; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) stall-broadcast || status=1; \
-	$(MAKE) views || status=1; \
+	$(MAKE) spare-check || status=1; \
 	exit $$status
 
 SIGNOFF_FLAGS ?=
@@ -93,6 +95,11 @@ integration-check:
 stall-broadcast:
 	ALIC_CHECK_DB=$(BLOCK_DB) ALIC_SPEF_SLOW=$(BLOCK_SPEF) ALIC_SDC=constraints/alic_func.sdc ALIC_WORK=build/stall_broadcast \
 	  openroad -exit -no_init -threads 4 flow/check_stall_broadcast.tcl
+
+# Every planned spare cell in the routed database and the hand-off netlist, at its planned place
+spare-check:
+	ALIC_SPARE_PLAN=build/flow/reports/asap7/alic/base/spares.txt ALIC_CHECK_DB=$(BLOCK_DB) ALIC_NETLIST=$(VIEWS)/alic.v \
+	  openroad -python -no_init -no_splash -exit flow/check_spares.py
 
 clean:
 	rm -rf build/flow build/signoff

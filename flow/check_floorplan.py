@@ -167,8 +167,18 @@ def main():
     starting = start_area / core_area
     print(f"check_floorplan: starting utilization {starting:.4f} of the synthesized netlist")
     check(abs(starting - utilization_target) <= UTILIZATION_TOLERANCE, f"starting utilization {starting:.4f}, not {utilization_target}")
-    placed_area = sum(area_um2(inst.getMaster(), dbu) for inst in block.getInsts())
-    print(f"check_floorplan: placed utilization {placed_area / core_area:.4f} with scan, taps and repair")
+
+    # Measure placed utilization of the cells and macros, with taps and spares apart and fill left out
+    placed = {"cells": 0.0, "taps": 0.0, "spares": 0.0}
+    for inst in block.getInsts():
+        kind = inst.getMaster().getType()
+        if kind == "CORE_SPACER":
+            continue
+        part = "taps" if kind == "CORE_WELLTAP" else "spares" if inst.getName().startswith("spare_") else "cells"
+        placed[part] += area_um2(inst.getMaster(), dbu)
+    spare_count = sum(inst.getName().startswith("spare_") and "TIE" not in inst.getMaster().getName() for inst in block.getInsts())
+    print(f"check_floorplan: placed utilization {placed['cells'] / core_area:.4f} of cells and macros with scan and repair, "
+          f"taps {placed['taps'] / core_area:.4f}, spares {placed['spares'] / core_area:.4f} ({spare_count} spare cells and their ties)")
 
     # Check macro orientation, pin edge, grid, halo and channel
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]

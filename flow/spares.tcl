@@ -67,15 +67,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The distance from a point to the nearest of some points
-proc nearest {points x y} {
+# The distance from a point to the nearest of some points, and that point's index
+proc nearest {points x y {index_name ""}} {
   set best ""
+  set best_index -1
   foreach point $points {
     lassign $point px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$best eq "" || $distance < $best} {
       set best $distance
+      set best_index [lsearch -exact $points $point]
     }
+  }
+  if {$index_name ne ""} {
+    upvar $index_name index
+    set index $best_index
   }
   return $best
 }
@@ -264,8 +270,8 @@ foreach target $targets {
 # Check that a cluster lies near every unit
 set worst 0
 dict for {unit center} $centers {
-  set distance [expr {[nearest $placed_centers {*}$center] / double($dbu)}]
-  puts $plan [format "# %-34s nearest cluster %5.1f um from its centroid" $unit $distance]
+  set distance [expr {[nearest $placed_centers {*}$center index] / double($dbu)}]
+  puts $plan [format "# %-34s nearest cluster spare_%02d, %5.1f um from its centroid" $unit $index $distance]
   set worst [expr {max($worst, $distance)}]
 }
 close $plan
