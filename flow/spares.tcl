@@ -174,6 +174,7 @@ set plan [open $::env(REPORTS_DIR)/spares.txt w]
 puts $plan "# Spare cells of [$block getName], written by flow/spares.tcl: cluster, instance, master, x and y in um, orientation, clock"
 set placed_centers {}
 set spare_count 0
+set untouchable {}
 foreach target $targets {
   set cluster [format "spare_%02d" [llength $placed_centers]]
   lassign $target x y
@@ -220,14 +221,15 @@ foreach target $targets {
   # Tie every input low and leave the outputs open
   # The logic spares and their tie are dont_touch, so that no repair removes, resizes or buffers them. The flops
   # stay free of it, because the tree builder and the scan stitching must reconnect their clock and scan pins.
-  set logic_tie [odb::dbNet_create $block ${cluster}_tie_logic]
-  set flop_tie [odb::dbNet_create $block ${cluster}_tie_flop]
+  # A Verilog module has one name space for nets and instances, so the tie nets take names of their own.
+  set logic_tie [odb::dbNet_create $block ${cluster}_logic_low]
+  set flop_tie [odb::dbNet_create $block ${cluster}_flop_low]
   foreach inst $insts {
     set role [string range [$inst getName] [string length $cluster]+1 end]
     switch -glob $role {
       tie_logic {
         [$inst findITerm L] connect $logic_tie
-        $inst setDoNotTouch 1
+        lappend untouchable $inst
       }
       tie_flop {
         [$inst findITerm L] connect $flop_tie
@@ -244,11 +246,11 @@ foreach target $targets {
             $iterm connect $logic_tie
           }
         }
-        $inst setDoNotTouch 1
+        lappend untouchable $inst
       }
     }
   }
-  $logic_tie setDoNotTouch 1
+  lappend untouchable $logic_tie
 
   # Record the plan
   set sum_x 0
@@ -290,5 +292,21 @@ foreach inst [$block getInsts] {
 puts [format "spares: %d spare cells in %d clusters, %.2f%% of %d logic cells, nearest cluster at most %.1f um from a unit centroid" \
         $spare_count [llength $placed_centers] [expr {100.0 * $spare_count / $logic}] $logic $worst]
 
+# Connect the supplies, then protect the logic spares
+# global_connect skips dont_touch cells, so the flag comes last.
 global_connect
+foreach object $untouchable {
+  $object setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 924 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net."
+    }
+  }
+}
+
 orfs_write_db $::env(RESULTS_DIR)/3_3_place_gp.odb
