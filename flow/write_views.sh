@@ -20,7 +20,7 @@ eval "$(make --no-print-directory --file="$FLOW_HOME/Makefile" DESIGN_CONFIG=flo
   print-SLOW_LIB_FILES print-FAST_LIB_FILES print-PLATFORM_DIR | sed -n 's/^\([A-Z_]*\): \(.*\)$/export \1="\2"/p')"
 export ALIC_VIEWS_DB=$database ALIC_VIEWS_DIR=$views
 
-# Write each corner in a session of its own
+# Write each corner's timing views in a session of its own
 # With both corners loaded, the fast model takes the slow clock-to-output delays.
 for corner in slow fast; do
   ALIC_VIEWS_CORNER=$corner openroad -no_init -no_splash -threads "$threads" -exit flow/write_views.tcl \
@@ -39,10 +39,11 @@ done
 cp "$gds" "$views/alic.gds"
 
 # List the views
-for file in alic.gds alic.lef alic_slow.lib alic_fast.lib alic.v alic_slow.spef alic_fast.spef alic_func.sdc alic_shift.sdc; do
+for file in alic.gds alic.lef alic_slow.lib alic_fast.lib alic_slow_early.lib alic_fast_early.lib alic.v \
+  alic_slow.spef alic_fast.spef alic_func.sdc alic_shift.sdc; do
   if [ ! -s "$views/$file" ]; then
     echo "write_views: FAIL $views/$file is missing or empty"
     exit 1
   fi
-  printf 'write_views: %-16s %10d bytes\n' "$file" "$(stat -c %s "$views/$file")"
+  printf 'write_views: %-20s %10d bytes\n' "$file" "$(stat -c %s "$views/$file")"
 done

@@ -50,6 +50,107 @@ puts -nonewline $file $text
 close $file
 puts [format "write_views: alic_$corner.lib area %.1f um2, leakage %.3f mW" $area [expr {$leakage * 1e3}]]
 
+# Time each output's earliest and latest change as the model does
+# write_timing_model times the outputs without the derates and the port loads, so both are taken out here as well.
+# It sees no input delay, so a path from an input port (the resets' asynchronous arcs) is left out.
+unset_timing_derate
+set_load 0 [all_outputs]
+sta::find_timing
+set changes [dict create]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set vertex [lindex [[sta::get_port_pin_error port $name] vertices] 0]
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[[[$path start_path] pin] is_top_level_port]} continue
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ } [$path tag] -> clock]} {
+          error "write_views: no rising clock edge on a path to $name: [$path tag]"
+        }
+        set key [list $name [get_full_name [get_property [get_clocks $clock] sources]] $edge $side]
+        set time [sta::time_sta_ui [$path arrival]]
+        if {![dict exists $changes $key]
+            || ($side eq "min" && $time < [dict get $changes $key])
+            || ($side eq "max" && $time > [dict get $changes $key])} {
+          dict set changes $key $time
+        }
+      }
+      $paths finish
+    }
+  }
+}
+
+# Write the early view from the timing view
+# Each clock-to-output table moves by the output's spread from its latest to its earliest change. The model adds
+# the output driver's load dependence to the latest change, and both changes leave through that driver, so the move
+# keeps it. The output slews, the clock tree arcs and the input checks stay as they are.
+set early [list]
+set largest 0.0
+set moved 0
+set pin ""
+set capacitance ""
+set related ""
+set clocked 0
+set table ""
+foreach line [split $text \n] {
+  if {[regexp {^library \((\S+)\)} $line -> library]} {
+    set line "library (${library}_early) \{"
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set capacitance ""
+  } elseif {$capacitance eq "" && [regexp {^\s*capacitance : ([0-9.]+);} $line -> value]} {
+    set capacitance $value
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    set clocked 0
+  } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+    set clocked [expr {$type eq "rising_edge"}]
+  } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+    set table [expr {$clocked ? $edge : ""}]
+  } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> index]} {
+    set loads [split [string map {" " ""} $index] ,]
+  } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent values]} {
+    foreach side {min max} {
+      set key [list $pin $related $table $side]
+      if {![dict exists $changes $key]} {
+        error "write_views: no $side $table change of $pin from $related"
+      }
+      set change($side) [dict get $changes $key]
+    }
+    set values [split $values ,]
+
+    # Compare the latest change with the table at the pin's own load
+    for {set i 1} {$i < [llength $loads] - 1 && [lindex $loads $i] < $capacitance} {incr i} {}
+    set x0 [lindex $loads [expr {$i - 1}]]
+    set x1 [lindex $loads $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    set model [expr {$y0 + ($y1 - $y0) * ($capacitance - $x0) / ($x1 - $x0)}]
+    set largest [expr {max($largest, abs($model - $change(max)))}]
+
+    # Move the table to the earliest change
+    set shifted {}
+    foreach value $values {
+      lappend shifted [format %.5f [expr {$value - $change(max) + $change(min)}]]
+    }
+    set line "${indent}values(\"[join $shifted ,]\");"
+    set table ""
+    incr moved
+  }
+  lappend early $line
+}
+if {$moved != [dict size $changes] / 2} {
+  error "write_views: $moved clock-to-output tables in the timing view, [expr {[dict size $changes] / 2}] timed"
+}
+if {$largest > 1.0} {
+  error [format "write_views: the latest change differs from the timing view by %.2f ps" $largest]
+}
+set file [open $views/alic_${corner}_early.lib w]
+puts -nonewline $file [join $early \n]
+close $file
+puts [format "write_views: alic_${corner}_early.lib %d clock-to-output tables moved, latest change within %.2f ps of the timing view" \
+  $moved $largest]
+
 if {$corner ne "slow"} {
   exit
 }

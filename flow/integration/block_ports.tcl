@@ -15,16 +15,25 @@ set ::clock_tree_built 1
 read_sdc constraints/alic_func.sdc
 set_propagated_clock [all_clocks]
 
-# Record each named port's latest and earliest required time (inputs) or arrival (outputs)
-# Times count from the clock edge at the block's clock port, as in the timing view.
+# Record each named port's latest and earliest required time (inputs) or latest arrival (outputs)
+# Times count from the clock edge at the block's clock port, as in the timing views.
 source flow/integration/port_times.tcl
 set file [open $::env(ALIC_BLOCK_TIMES) w]
 foreach port $::env(ALIC_PORTS) {
   set object [get_ports $port]
   set direction [get_property $object direction]
   foreach side {max min} {
+    if {$direction eq "output" && $side eq "min"} continue
     puts $file [list $port $side [port_time $object $direction $side]]
   }
 }
 close $file
 puts "block_ports: wrote $::env(ALIC_BLOCK_TIMES)"
+
+# Record every output's earliest change
+set file [open $::env(ALIC_BLOCK_OUTPUTS) w]
+foreach {port time} [output_times [all_outputs] min] {
+  puts $file [list $port min $time]
+}
+close $file
+puts "block_ports: wrote $::env(ALIC_BLOCK_OUTPUTS)"

@@ -10,7 +10,7 @@ proc fail {message} {
   incr ::failures
 }
 
-# Read the kit, the block's abstract and timing view, and the top
+# Read the kit, the block's abstract and timing views, and the top
 puts "check_top: $corner corner, views in $views"
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
@@ -24,7 +24,21 @@ suppress_message STA 1212
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_liberty $views/alic_$corner.lib
+
+# Read the latest view for setup and the early view for hold, as a chip reads them
+# Without an early view the check fails, but the latest view then serves both, so that the hold comparison below
+# still runs and shows what the missing view costs.
+set late_view $views/alic_$corner.lib
+set early_view $views/alic_${corner}_early.lib
+set lib_files [list $late_view]
+if {[file exists $early_view]} {
+  read_liberty -max $late_view
+  read_liberty -min $early_view
+  lappend lib_files $early_view
+} else {
+  fail "no [file tail $early_view], the latest view times hold as well"
+  read_liberty $late_view
+}
 read_verilog $::env(ALIC_TOP)
 link_design alic_top
 
@@ -46,26 +60,29 @@ foreach term [$master getMTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
   lappend lef_pins [$term getName]
 }
-set file [open $views/alic_$corner.lib]
-set lib_text [read $file]
-close $file
-set lib_pins {}
-foreach {match name} [regexp -all -inline {\n\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $lib_text] {
-  if {$name ni {VDD VSS}} {
-    lappend lib_pins $name
+foreach lib_file $lib_files {
+  set file [open $lib_file]
+  set lib_text($lib_file) [read $file]
+  close $file
+  set lib_pins {}
+  foreach {match name} [regexp -all -inline {\n\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $lib_text($lib_file)] {
+    if {$name ni {VDD VSS}} {
+      lappend lib_pins $name
+    }
   }
-}
-foreach name $lef_pins {
-  if {$name ni $lib_pins} {
-    fail "pin $name is in the LEF and not in the Liberty"
+  set lib_name [file tail $lib_file]
+  foreach name $lef_pins {
+    if {$name ni $lib_pins} {
+      fail "pin $name is in the LEF and not in $lib_name"
+    }
   }
-}
-foreach name $lib_pins {
-  if {$name ni $lef_pins} {
-    fail "pin $name is in the Liberty and not in the LEF"
+  foreach name $lib_pins {
+    if {$name ni $lef_pins} {
+      fail "pin $name is in $lib_name and not in the LEF"
+    }
   }
+  puts "check_top: [llength $lef_pins] signal pins in the LEF, [llength $lib_pins] in $lib_name"
 }
-puts "check_top: [llength $lef_pins] signal pins in the LEF, [llength $lib_pins] in the Liberty"
 
 # Require timing on every pin
 # Scan enable and test mode are held low in the functional view, and the resets have no hold check in the block.
@@ -103,14 +120,16 @@ if {$unconstrained_lines} {
 # Compare the combinational arcs with the listed ones
 # The list must match exactly, so that an arc that is taken out shows here as well as one that appears.
 set found {}
-set pin ""
-foreach line [split $lib_text \n] {
-  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
-    set pin $name
-  } elseif {[regexp {related_pin\s*:\s*"?([^";]+)"?} $line -> name]} {
-    set related $name
-  } elseif {[regexp {timing_type\s*:\s*combinational} $line]} {
-    lappend found "$related $pin"
+foreach lib_file $lib_files {
+  set pin ""
+  foreach line [split $lib_text($lib_file) \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {related_pin\s*:\s*"?([^";]+)"?} $line -> name]} {
+      set related $name
+    } elseif {[regexp {timing_type\s*:\s*combinational} $line]} {
+      lappend found "$related $pin"
+    }
   }
 }
 set listed {}
@@ -133,35 +152,66 @@ foreach arc $listed {
 }
 puts "check_top: [llength [lsort -unique $found]] combinational arcs, [llength $listed] listed"
 
+# Compare a port's time at the top with the block's own
+proc compare_time {name side block view} {
+  if {![string is double -strict $block] || ![string is double -strict $view]} {
+    fail "$name $side: block $block, view $view"
+    return 0.0
+  }
+  set difference [expr {$view - $block}]
+  puts [format "check_top: %-20s %-4s %10.1f %10.1f %9.1f" $name $side $block $view $difference]
+  if {abs($difference) > $::margin * 1000.0} {
+    fail "$name $side differs by [format %.1f $difference] ps, more than [expr {$::margin * 1000.0}] ps"
+  }
+  return [expr {abs($difference)}]
+}
+
+# Read the block's times
+proc read_block_times {path} {
+  if {![file exists $path]} {
+    fail "no block times in $path"
+    return {}
+  }
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  return $lines
+}
+
 # Compare the named ports with the block's own timing
-# An output's earliest change is reported and not compared: the view has one clock-to-output table an arc,
-# taken from the latest path, so it can't show a shorter path.
-set file [open $::env(ALIC_BLOCK_TIMES)]
-set lines [split [string trim [read $file]] \n]
-close $file
+# Inputs are compared at setup and hold, outputs at their latest change here and at their earliest change below.
 puts [format "check_top: %-20s %-4s %10s %10s %9s" port side block_ps view_ps diff_ps]
 set worst 0.0
-foreach line $lines {
+foreach line [read_block_times $::env(ALIC_BLOCK_TIMES)] {
   lassign $line name side block
   set pin [get_pins u_alic/$name]
   set direction [get_property $pin direction]
   set view [port_time $pin $direction $side $clock_pins]
-  if {![string is double -strict $block] || ![string is double -strict $view]} {
-    fail "$name $side: block $block, view $view"
-    continue
-  }
-  set difference [expr {$view - $block}]
-  if {$direction eq "output" && $side eq "min"} {
-    puts [format "check_top: %-20s %-4s %10.1f %10.1f %9.1f  not compared" $name $side $block $view $difference]
-    continue
-  }
-  set worst [expr {max($worst, abs($difference))}]
-  puts [format "check_top: %-20s %-4s %10.1f %10.1f %9.1f" $name $side $block $view $difference]
-  if {abs($difference) > $margin * 1000.0} {
-    fail "$name $side differs by [format %.1f $difference] ps, more than [expr {$margin * 1000.0}] ps"
-  }
+  set worst [expr {max($worst, [compare_time $name $side $block $view])}]
 }
 puts [format "check_top: largest difference %.1f ps" $worst]
+
+# Compare every output's earliest change with the block's own
+# The early view gives hold at the chip. A view that shows an output changing later than the block does is
+# optimistic there, so every output is compared, not only the named ones.
+set output_pins [get_pins -filter "direction == output" u_alic/*]
+set view_times [output_times $output_pins min $clock_pins]
+set block_lines [read_block_times $::env(ALIC_BLOCK_OUTPUTS)]
+if {[llength $block_lines] != [llength $output_pins]} {
+  fail "[llength $block_lines] outputs timed in the block, [llength $output_pins] at the top"
+}
+puts [format "check_top: %-20s %-4s %10s %10s %9s" output side block_ps view_ps diff_ps]
+set worst 0.0
+foreach line $block_lines {
+  lassign $line name side block
+  if {[dict exists $view_times u_alic/$name]} {
+    set view [dict get $view_times u_alic/$name]
+  } else {
+    set view "none"
+  }
+  set worst [expr {max($worst, [compare_time $name $side $block $view])}]
+}
+puts [format "check_top: %d outputs at hold, largest difference %.1f ps" [llength $block_lines] $worst]
 
 if {$failures} {
   puts "check_top: FAIL $corner, $failures problems"

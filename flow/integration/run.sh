@@ -26,9 +26,9 @@ python3 flow/integration/make_top.py "$views/alic.lef" "$ALIC_TOP"
 
 status=0
 for corner in slow fast; do
-  export ALIC_CORNER=$corner ALIC_BLOCK_TIMES=$work/block_$corner.txt
+  export ALIC_CORNER=$corner ALIC_BLOCK_TIMES=$work/block_$corner.txt ALIC_BLOCK_OUTPUTS=$work/block_${corner}_outputs.txt
 
-  # Time the named ports on the routed block
+  # Time the named ports and every output on the routed block
   echo "integration: block ports at the $corner corner"
   openroad -no_init -no_splash -threads "$threads" -exit flow/integration/block_ports.tcl \
     > "$work/block_$corner.log" 2>&1 || { tail -20 "$work/block_$corner.log"; exit 1; }
