@@ -497,8 +497,13 @@ section Release 1.0.
        ring, clock, reset, scan and test pins on the south edge on M5,
        ``VDD`` and ``VSS`` on M9, obstructions over M1 to M8
    * - ``alic_slow.lib``, ``alic_fast.lib``
-     - Timing views at SS and FF, each written in a session of its own with
+     - Timing views at SS and FF for setup, with the latest change of every
+       output after its clock. Each is written in a session of its own with
        that corner's extracted parasitics
+   * - ``alic_slow_early.lib``, ``alic_fast_early.lib``
+     - Early views at SS and FF for hold, with the earliest change of every
+       output after its clock. Each is written in the same session as the
+       corner's timing view
    * - ``alic.v``
      - Netlist with scan, without fill and tap cells
    * - ``alic_slow.spef``, ``alic_fast.spef``
@@ -516,34 +521,144 @@ layout), so the flow merges nothing for them. Before tape-out, the chip's
 stream-out must replace the three empty cells with the memories' layout.
 Until then, DRC and LVS of the chip see the macro areas as empty.
 
+Timing views
+~~~~~~~~~~~~
+
 The timing views follow the functional mode. ``scan_en`` and ``test_mode``
 have no arcs, and ``rst_n`` and ``ring_rst_n`` have setup arcs only. Each
 view has the outline area and the corner's leakage. The views are written
 without a driving cell on the inputs, so each pin takes its slew from the
-top. They carry no on-chip variation, so derate the block like any cell. Its
-setup and hold arcs stay nominal and were up to 42 ps optimistic at SS
-against the block's own timing on flow run 16. No view holds a
-combinational arc, because every output comes from a register.
+top. They carry no on-chip variation, so derate the block like any cell.
+Their input setup and hold arcs stay nominal, and on flow run 23 they came
+within 37.0 ps of the block's own timing at SS. No view holds a
+combinational arc, because no output follows an input without a register
+between them.
 
-Each output has one clock-to-output table, taken from its latest path. Time
-hold on the block's outputs flat, or allow for an earliest change that comes
-sooner than the view shows. On flow run 16 it came up to 225 ps sooner at SS
-(``eq_valid`` changed at 449 ps against 675 ps in the view) and up to 128 ps
-sooner at FF.
+Each corner has two views of the same cell ``alic``, with the same pins and
+arcs. They differ only in the clock-to-output tables. The timing view holds
+the latest change of each output, and the early view its earliest change.
+The input setup and hold arcs, the clock tree arcs, the output slews, the
+area and the leakage are the same in both. Read the timing view for the max
+analysis and the early view for the min analysis of the same corner. In
+OpenROAD or OpenSTA you read them as follows.
+
+.. code-block:: tcl
+
+   read_liberty -max alic_slow.lib
+   read_liberty -min alic_slow_early.lib
+
+Setup at the chip then takes each output's latest change and hold its
+earliest. If your tool takes separate libraries for setup and hold, give it
+the timing view for setup and the early view for hold. Don't read the timing
+view alone for hold, because it shows the outputs below changing as late as
+their latest path.
+
+Five outputs pass through a gate after their last register, so that each
+drops as soon as its reset asserts. ``eq_valid``, ``fft_ready``,
+``map_ready`` and ``tim_ready`` are their port register gated by the core
+reset, and ``ring_out_valid`` is its register gated by the ring reset. The
+port register sits beside its pin and gives the earliest change. The reset
+comes from the second flop of its synchronizer through the test-mode bypass
+gate, and the core reset then crosses the core through two buffers, so it
+gives the latest change. Every other output comes from its register through
+a buffer. Apart from rise and fall, which both views carry, its two changes
+differ only by the on-chip variation and by the kit's smaller input
+capacitances in the min analysis, and the early view carries the second
+part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 26
+
+   * - Output
+     - Earliest at SS
+     - Latest at SS
+     - Earliest at FF
+     - Latest at FF
+     - Run
+   * - ``eq_valid``
+     - 343.7 ps
+     - 654.7 ps
+     - 213.1 ps
+     - 414.4 ps
+     - block timing of flow run 23
+   * - ``tim_ready``
+     - 386.4 ps
+     - 604.0 ps
+     - 234.7 ps
+     - 379.0 ps
+     - block timing of flow run 23
+   * - ``map_ready``
+     - 369.2 ps
+     - 575.4 ps
+     - 225.5 ps
+     - 362.2 ps
+     - block timing of flow run 23
+   * - ``fft_ready``
+     - 390.0 ps
+     - 540.0 ps
+     - 239.9 ps
+     - 331.2 ps
+     - block timing of flow run 23
+   * - ``ring_out_valid``
+     - 222.7 ps
+     - 327.2 ps
+     - 121.1 ps
+     - 178.5 ps
+     - block timing of flow run 23
+   * - ``scan_out[0]``, the largest spread of the other outputs
+     - 501.3 ps
+     - 603.5 ps
+     - 309.9 ps
+     - 365.8 ps
+     - block timing of flow run 23
+
+The times count from the clock edge at the block's clock port, with the
+sign-off constraints of the functional mode and 2 fF on each output. The
+run record *Output spread* gives every output port at both corners.
+
+Integration check
+~~~~~~~~~~~~~~~~~
 
 The integration check (``make integration-check``, part of ``make views``)
 instantiates the block in a generated top with a register on every port,
-reads the LEF and each Liberty in OpenROAD and times it. It fails on a pin
-that the LEF and the Liberty do not share, a pin without a setup or hold
-path, an unconstrained endpoint, any combinational arc, and a difference of
-more than 45 ps from the block's own timing on 17 named ports. The 45 ps
-allow for the 5% derate that the views leave out, on about 800 ps of port
-path and clock, and 5 ps of slew and load. On the views of flow run 23 it
-passed, with a largest difference of 37.0 ps at SS and 17.7 ps at FF. On
-flow run 21 it had failed at SS on ``fft_i[3]`` (72.2 ps) and ``fft_q[9]``
-(62.4 ps), whose registers then lay up to 112 um from their pins; with the
-registers held beside their pins, these ports differ by 21.2 and 18.8 ps
-(setup) and 26.9 and 30.1 ps (hold).
+reads the LEF and both Liberty views of each corner in OpenROAD as shown
+above, and times the top. It fails on a missing early view, a pin that the
+LEF and a Liberty view do not share, a pin without a setup or hold path, an
+unconstrained endpoint, and any combinational arc. It also fails on a
+difference of more than 45 ps from the block's own timing, on 17 named
+ports at setup and at input hold, and at the earliest change of every
+output. The 45 ps allow for the 5% derate that the views leave out, on
+about 800 ps of port path and clock, and 5 ps of slew and load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 15 15 24
+
+   * - Largest difference from the block
+     - SS
+     - FF
+     - Run
+   * - Named ports
+     - 37.0 ps
+     - 17.7 ps
+     - flow run 23
+   * - Earliest change of an output, with the early views
+     - 22.3 ps
+     - 7.8 ps
+     - flow run 23
+   * - Earliest change of an output, release 1.0 views alone
+     - 228.4 ps
+     - 148.8 ps
+     - flow run 23
+
+The check passes on the views of flow run 23 with the early views. On the
+release 1.0 views, which have no early view, it fails at both corners, on
+``eq_valid``, ``tim_ready``, ``map_ready`` and ``fft_ready``, and at SS on
+``ring_out_valid`` as well. On flow run 21 it had failed at SS on
+``fft_i[3]`` (72.2 ps) and ``fft_q[9]`` (62.4 ps), whose registers then lay
+up to 112 um from their pins. With the registers held beside their pins,
+these ports differ by 21.2 and 18.8 ps (setup) and 26.9 and 30.1 ps (hold).
 
 Both mode constraints read ``constraints/alic_common.sdc``, and that file
 takes the mean clock arrival at the port registers from the sign-off's
