@@ -45,6 +45,7 @@ set file [open $views/alic_$corner.lib]
 set text [read $file]
 close $file
 regsub {(\n\s*)area : [0-9.]+ *;?} $text [format {\1area : %.3f;\1cell_leakage_power : %.1f;} $area [expr {$leakage * 1e12}]] text
+regsub {comment\s*: "";} $text "comment : \"alic at the $corner corner, written by flow/write_views.tcl from the routed database\";" text
 set file [open $views/alic_$corner.lib w]
 puts -nonewline $file $text
 close $file
@@ -174,6 +175,7 @@ set file [open $views/alic.lef]
 set text [read $file]
 close $file
 regsub {(\n\s*OBS\n.*?)\n\s*LAYER M9 ;\n\s*RECT[^;]*;} $text {\1} text
+set text "# Abstract of alic, written by flow/write_views.tcl from the routed database\n$text"
 set file [open $views/alic.lef w]
 puts -nonewline $file $text
 close $file

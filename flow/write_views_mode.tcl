@@ -17,3 +17,11 @@ read_spef $views/alic_slow.spef
 set ::clock_tree_built 1
 read_sdc constraints/alic_$mode.sdc
 write_sdc -no_timestamp $views/alic_$mode.sdc
+
+# Name the generator at the top of the file
+set file [open $views/alic_$mode.sdc]
+set text [read $file]
+close $file
+set file [open $views/alic_$mode.sdc w]
+puts -nonewline $file "# alic $mode mode, written by flow/write_views_mode.tcl from constraints/alic_$mode.sdc\n$text"
+close $file
