@@ -102,3 +102,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after placement, and test_mode stays free because the RTL has its bypass"
+
+# Hand-off views, committed under views/ and written again by make views from the routed database
+[[rebuilt]]
+committed = "views/alic.lef"
+built = "build/views/alic.lef"
+
+[[rebuilt]]
+committed = "views/alic_*.lib"
+built = "build/views/alic_*.lib"
+
+[[rebuilt]]
+committed = "views/alic_*.sdc"
+built = "build/views/alic_*.sdc"
