@@ -397,26 +397,112 @@ flop's chain and position, is ``scan_chains.txt`` among the flow reports.
      - Run
    * - 0 to 5
      - ``clk``
-     - 799 each
-     - The shifted-in pattern, inverted
-     - flow run 16
+     - 804 each
+     - The shifted-in pattern, unchanged
+     - flow run 25
    * - 6
      - ``clk``
-     - 800
-     - The shifted-in pattern, unchanged
-     - flow run 16
+     - 805
+     - The shifted-in pattern, inverted
+     - flow run 25
    * - 7
      - ``ring_clk``
-     - 549
+     - 551
      - The shifted-in pattern, inverted
-     - flow run 16
+     - flow run 25
 
-The chain lengths and their parity can change at every build, so take them
-from the chain list of the release. The scan flush simulation
+The chains hold the 36 spare flops as well (see Late fixes). The chain
+lengths and their parity can change at every build, so take them from the
+chain list of the release. The scan flush simulation
 (``make scan-flush``) shifts a pattern through all eight chains of the
 routed netlist and expects exactly this inversion. It passed on all eight
-chains of flow run 16. It compares the chain lengths with the chain list,
+chains of flow run 25. It compares the chain lengths with the chain list,
 but not the order of the flops, and it does not simulate capture.
+
+Late fixes
+----------
+
+The block carries spare cells in its base layers, so that a fault found after
+tape-out can be mended in the metal and via layers alone. *Specification*,
+section Spare cells, gives the mix and the rules that place them. Flow run
+25 placed 376 spare cells in 34 clusters. Each cluster holds two ``INVx2``, a ``BUFx2``, a ``BUFx4f``, a ``NAND2x1``, a ``NOR2x1``,
+an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, an ``AO22x1`` and an
+``SDFHx1`` on ``clk``, with two tie cells. The cluster nearest the ring node
+(``spare_04``) holds two more ``SDFHx1`` on ``ring_clk``. Every build
+writes its plan, with each spare cell's cluster, master, place, orientation
+and clock, to ``spares.txt`` among the flow reports, and the placed picture
+(runs/placed_units.png) frames each cluster in black.
+
+The six clusters ``spare_00``, ``spare_05``, ``spare_06``, ``spare_08``,
+``spare_10`` and ``spare_12`` lie in the pin channels beside the SRAMs, and
+the rest on the grid and at the units below. The distances are those of the
+plan of flow run 25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Unit
+     - Nearest cluster
+     - From the unit's register centroid
+   * - Lanes 0 to 7
+     - ``spare_20`` to ``spare_29``
+     - 0.4 to 7.9 um
+   * - Window
+     - ``spare_14``
+     - 7.8 um
+   * - Kernel unit
+     - ``spare_05``
+     - 8.2 um
+   * - Transmit unit
+     - ``spare_12``
+     - 11.4 um
+   * - Group former, stall unit and FFT port region
+     - ``spare_03``
+     - 3.9, 1.4 and 9.5 um
+   * - Subcarrier FIFO and output stage
+     - ``spare_17``
+     - 0.5 um
+   * - Frame control
+     - ``spare_06``
+     - 8.6 um
+   * - Control unit
+     - ``spare_07``
+     - 8.6 um
+   * - Ring node
+     - ``spare_04``
+     - 0.8 um
+
+A cluster's cells are named ``spare_NN_ROLE``, for example ``spare_07_nand2``
+or ``spare_07_flop``. To use a logic spare, you take the inputs that the fix
+needs off the cluster's tie net ``spare_NN_logic_low`` and connect them to
+the fix's nets, and connect the open output to the net that it must drive.
+Inputs that the fix does not use stay tied. The logic spares and their tie
+net are dont_touch, so clear that flag on the cells and nets that you edit
+(``setDoNotTouch 0`` in OpenROAD) before you change their connections.
+
+A spare flop already hangs on a leaf of the clock tree, and its ``SI`` and
+``QN`` pins are part of a scan chain. Its ``D`` pin sits on
+``spare_NN_flop_low``. You move ``D`` to the new logic and take the new
+register's value from ``QN``, which is inverted and also drives the next
+flop's ``SI``. Keep that load, so the chain stays whole and its list stays
+true. A spare flop that needs a reset gets it through a spare gate with
+``core_reset`` (or ``ring_reset``), as *Specification*, section Spare cells,
+describes.
+
+Route only the changed nets and hold the rest of the die, the way the flow's
+ECO stage routes its edits, then fill and stream out again. Judge the fix
+with ``signoff`` and a configuration of its own that includes the block's
+limits and a ``[frozen]`` table, as ``signoff help logic`` describes under
+frozen. Its ``start`` is the release's routed database, and ``keep`` holds
+``base_layers`` (the same cells at the same places, fill included, which is
+what makes the change metal-only), ``ports``, ``pins``, ``outline`` and
+``clock_tree``. Every other check must pass as for the release, with
+``files.synth`` set to the synthesis of the fixed RTL so that equivalence
+proves the fix. The scan flush (``make scan-flush``) must pass with the
+release's chain list. The spare check (``make spare-check``) then names each
+spare that the fix used, because its inputs are no longer tied, so list
+those in the fix's record.
 
 Power
 -----

@@ -341,3 +341,43 @@ for hold. The block's sign-off puts the board's driving cell on
 On 4 threads of a shared machine, ``flow/write_views.sh`` took 3 min 21 s
 to 5 min 23 s for the whole set, and the integration check 2 min 43 s to
 4 min 12 s.
+
+Release 1.1
+-----------
+
+The views of flow run 25 (committed under views/) and of the release run 26
+carry the spread in their early views. The table gives the largest move
+from a timing view's clock-to-output table to the early view's, over rise,
+fall and every load, under the model's conditions (no derate, no port
+load). The gated outputs lead, and every other output moves by 13.0 to
+26.4 ps at SS and 6.3 to 15.2 ps at FF, the scan outputs widest.
+
+.. list-table:: Early views of flow run 25, move in ps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Output
+     - SS
+     - FF
+   * - ``eq_valid``
+     - 275.1
+     - 186.8
+   * - ``tim_ready``
+     - 173.3
+     - 117.2
+   * - ``map_ready``
+     - 159.7
+     - 108.3
+   * - ``fft_ready``
+     - 87.0
+     - 48.2
+   * - ``ring_out_valid``
+     - 77.4
+     - 41.6
+   * - Every other output
+     - 13.0 to 26.4
+     - 6.3 to 15.2
+
+On run 25 the integration check found hold at all 110 outputs within
+22.4 ps of the block at SS and 7.4 ps at FF, and the named ports within
+36.8 and 18.9 ps.
