@@ -736,9 +736,9 @@ window get a cluster of their own unless one lies within 10 um of their
 register centroid, and every other unit (kernel unit, transmit unit, group
 former, subcarrier FIFO and output stage, frame control, stall unit, control
 unit and ring node) gets one unless a cluster lies within 15 um of its
-centroid. One more cluster sits 3 um east of the FFT port region. A cluster
-fills about 3 um of two adjacent rows and is fixed on free sites, never over
-a tap. The flow stops if any unit's register centroid ends more than 20 um
+centroid. The FFT port region counts as a unit too, with its point 3 um
+east of the region. A cluster fills about 3 um of two adjacent rows and is
+fixed on the free sites nearest its point, never over a tap or a macro. The flow stops if any unit's register centroid ends more than 20 um
 from its nearest cluster. The cluster nearest the ring node holds two more
 ``SDFHx1`` on ``ring_clk``. The spares come to about 1% of the logic cells.
 
