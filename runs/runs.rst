@@ -381,6 +381,38 @@ supply straps.
      - 0 (router), 0 judged (KLayout)
      - 6,211
      - 108 from the clean checkout to the views
+   * - 24
+     - Commit ff68c40 (spares stage) from run 23's global placement
+     - GDS, sign-off stopped
+     - +9.8 (OpenROAD, extracted)
+     - 0
+     - +10.7 (OpenROAD, extracted)
+     - 0
+     - 0 (router)
+     - 
+     - 85 to the stop
+   * - 25
+     - Commit bb480f4 (spare tie nets named apart, supplies connected before
+       dont_touch) from run 23's global placement
+     - GDS, sign-off, views
+     - +8.5
+     - 0
+     - +10.7
+     - 0
+     - 0 (router), 0 judged (KLayout)
+     - 6,304
+     - 113 from the spares stage to the views
+   * - 26
+     - Release run: clean checkout of commit b510c04 (views of run 25
+       committed), one ``make signoff``
+     - GDS, ECO, sign-off, views
+     - +8.5
+     - 0
+     - +10.7
+     - 0
+     - 0 (router), 0 judged (KLayout)
+     - 6,304
+     - 120 from the clean checkout to the views
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its
@@ -455,3 +487,75 @@ integration checks all passed. Stage times in minutes: synthesis 1.3,
 floorplan 2.0, global placement 6.4, placement 5.0, scan 1.1, clock tree 5.7,
 global route 11.8, route 38.0, ECO 1.6, final 5.3, sign-off 17.
 
+
+Run 24 was the first run with spare cells, from commit ff68c40 with run 23's
+globally placed database (the stages up to global placement were unchanged).
+The spares stage placed 376 spare cells in 34 clusters. The stitching put
+the 36 spare flops into the chains (804 or 805 flops on ``clk``, 551 on
+``ring_clk``), and the tree's repair inserted 3,660 hold buffers. Global
+routing ended at +0.05 ps of setup on estimated parasitics with no
+overflow, and detailed routing reached 0 markers in 49 minutes (8,475, 875,
+415, 17, 4, 0). The ECO stage read +9.8 ps of setup at SS and +10.7 ps of
+hold at FF and had nothing to repair. Sign-off was stopped after its timing
+checks had passed, because every check that reads the netlist failed on a
+name:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\spare_00_tie_flop' because a signal with the same
+   name was already created at .../final.v:26189.7-26189.24!
+   FAIL  grid  fail pins: 748 supply pins are on no net of their kind
+
+Each cluster's tie nets had taken the names of their tie cells, which one
+Verilog module can't hold, and ``global_connect`` skips dont_touch cells, so
+the 374 dont_touch spares had no supply. Commit bb480f4 names the tie nets
+``spare_NN_logic_low`` and ``spare_NN_flop_low``, connects the supplies before
+it sets dont_touch, and stops the stage if a spare's supply pin is open. The
+netlist checks were then run on run 24's routed database with the nets
+renamed and the supplies connected in a scratch copy. Structure, equivalence
+(with the spare flops in the chains), crossings and grid all passed.
+
+Run 25 repeated run 24 with commit bb480f4 and went on to the views, from
+the spares stage with the same inputs up to global placement. Placement, the
+stitching (6,180 scan flops, 36 of them spares), the tree's 3,660 hold
+buffers, global routing (+0.05 ps, no overflow) and detailed routing (8,480,
+875, 415, 17, 4, 0 in 47 minutes) came out as in run 24, and the ECO stage
+read the same +9.8 and +10.7 ps and had nothing to repair. Sign-off passed
+every check but the record, whose wire length (223,240 um) lay 2.9% above
+run 23's, over the 2% that the record allows. The release run records the
+new figures. The project's checks all passed, the spare check among
+them (376 of 376 spare cells at their planned places), and the integration
+check compared hold at all 110 outputs with the new early views (largest
+difference 22.4 ps at SS, 7.4 ps at FF). The views of run 25 were committed
+under views/ in commit b510c04.
+
+Against run 23, setup at SS fell from +14.7 to +8.5 ps, now on the port path
+from ``fft_index[0]`` to ``u_group.setup_group[2]``, and the tree grew from
+304.8 to 327.2 ps of insertion and from 53.4 to 69.2 ps of skew at SS, both
+within their limits. The 34 spare flops on ``clk`` joined the free-running
+registers (577 against 543), which hang on 82 leaf drivers against 75.
+
+The spare check was seen to fail on run 25's routed database with
+``spare_17_nand2`` removed (``check_spares: FAIL spare_17_nand2 is not in the
+database``) and on a hand-off netlist without it (``FAIL spare_17_nand2 is
+missing in the netlist``).
+
+Run 26 is the release run of release 1.1. ``make signoff
+SIGNOFF_FLAGS="--record -j 7"`` ran once, from a clean checkout of commit
+b510c04 with an empty build/, from synthesis to the views, and ended with
+exit status 0 after 120 minutes. Every stage key and every figure came out as
+in run 25, and detailed routing took the same iterations (8,480, 875, 415,
+17, 4, 0 in 45 minutes). The views were written first, and the sign-off's
+rebuilt check found all seven committed views equal to them byte for byte.
+Sign-off gave SIGNOFF PASS with 29 checks passed, the lock and rebuilt checks
+among them, and wrote runs/signoff.csv. The project's clock tree, scan flush,
+layout, constraint, four-state, stall and broadcast, integration and spare
+checks all passed. Stage times in minutes: synthesis 1.6, floorplan 3.2,
+global placement 6.0, spares 0.5, placement 6.6, scan 1.0, clock tree 5.3,
+global route 10.2, route 45.0, ECO 1.9, final 5.1. The console excerpt is in
+runs/run26_signoff.txt, and the worst setup and hold paths at SS and FF in
+runs/run26_paths.txt. The worst setup path at SS runs from ``fft_index[0]``
+through five hold buffers and the group former's logic to
+``u_group.setup_group[2]`` (+8.5 ps), the worst hold paths at both corners lie
+between entries of the response FIFO (+28.1 ps at SS, +10.7 ps at FF), and
+the worst setup path at FF ends at ``tim_ready`` (+187.6 ps).
