@@ -119,34 +119,34 @@ the skew cover every register and SRAM clock pin.
      - Run
    * - Insertion delay (latest pin)
      - ``clk``
-     - 304.8 ps
-     - 200.9 ps
-     - flow run 23, ``make clock-tree``
+     - 327.2 ps
+     - 220.0 ps
+     - flow run 26, ``make clock-tree``
    * - Skew
      - ``clk``
-     - 53.4 ps
-     - 40.8 ps
-     - flow run 23, ``make clock-tree``
+     - 69.2 ps
+     - 53.3 ps
+     - flow run 26, ``make clock-tree``
    * - Mean arrival at the port registers
      - ``clk``
-     - 270.3 ps
-     - 177.2 ps
-     - sign-off of flow run 23
+     - 274.3 ps
+     - 180.8 ps
+     - sign-off of flow run 26
    * - Insertion delay (latest pin)
      - ``ring_clk``
-     - 156.7 ps
-     - 93.6 ps
-     - flow run 23, ``make clock-tree``
+     - 156.9 ps
+     - 93.8 ps
+     - flow run 26, ``make clock-tree``
    * - Skew
      - ``ring_clk``
-     - 26.0 ps
-     - 20.8 ps
-     - flow run 23, ``make clock-tree``
+     - 27.3 ps
+     - 21.6 ps
+     - flow run 26, ``make clock-tree``
    * - Mean arrival at the port registers
      - ``ring_clk``
-     - 141.6 ps
-     - 81.5 ps
-     - sign-off of flow run 23
+     - 140.9 ps
+     - 80.8 ps
+     - sign-off of flow run 26
 
 The specification allows 350 ps of insertion delay and 80 ps of skew, and
 the block meets both at SS and FF. The clock reaches one BUFx24 beside the
@@ -399,24 +399,24 @@ flop's chain and position, is ``scan_chains.txt`` among the flow reports.
      - ``clk``
      - 804 each
      - The shifted-in pattern, unchanged
-     - flow run 25
+     - flow run 26
    * - 6
      - ``clk``
      - 805
      - The shifted-in pattern, inverted
-     - flow run 25
+     - flow run 26
    * - 7
      - ``ring_clk``
      - 551
      - The shifted-in pattern, inverted
-     - flow run 25
+     - flow run 26
 
 The chains hold the 36 spare flops as well (see Late fixes). The chain
 lengths and their parity can change at every build, so take them from the
 chain list of the release. The scan flush simulation
 (``make scan-flush``) shifts a pattern through all eight chains of the
 routed netlist and expects exactly this inversion. It passed on all eight
-chains of flow run 25. It compares the chain lengths with the chain list,
+chains of flow run 26. It compares the chain lengths with the chain list,
 but not the order of the flops, and it does not simulate capture.
 
 Late fixes
@@ -425,7 +425,8 @@ Late fixes
 The block carries spare cells in its base layers, so that a fault found after
 tape-out can be mended in the metal and via layers alone. *Specification*,
 section Spare cells, gives the mix and the rules that place them. Flow run
-25 placed 376 spare cells in 34 clusters. Each cluster holds two ``INVx2``, a ``BUFx2``, a ``BUFx4f``, a ``NAND2x1``, a ``NOR2x1``,
+26 placed 376 spare cells in 34 clusters. Each cluster holds two ``INVx2``,
+a ``BUFx2``, a ``BUFx4f``, a ``NAND2x1``, a ``NOR2x1``,
 an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, an ``AO22x1`` and an
 ``SDFHx1`` on ``clk``, with two tie cells. The cluster nearest the ring node
 (``spare_04``) holds two more ``SDFHx1`` on ``ring_clk``. Every build
@@ -436,7 +437,7 @@ and clock, to ``spares.txt`` among the flow reports, and the placed picture
 The six clusters ``spare_00``, ``spare_05``, ``spare_06``, ``spare_08``,
 ``spare_10`` and ``spare_12`` lie in the pin channels beside the SRAMs, and
 the rest on the grid and at the units below. The distances are those of the
-plan of flow run 25.
+plan of flow run 26.
 
 .. list-table::
    :header-rows: 1
@@ -521,23 +522,23 @@ each rail.
      - Value
      - Run
    * - Total power at the workload
-     - 51.2 mW
-     - sign-off of flow run 23
+     - 51.5 mW
+     - sign-off of flow run 26
    * - Of which the six SRAMs
      - 36.0 mW
-     - sign-off of flow run 23
+     - sign-off of flow run 26
    * - Of which the clock network
-     - 2.9 mW
-     - sign-off of flow run 23
+     - 3.1 mW
+     - sign-off of flow run 26
    * - Of which leakage
-     - 0.87 mW
-     - sign-off of flow run 23
+     - 0.88 mW
+     - sign-off of flow run 26
    * - Static IR drop on ``VDD``
-     - 6.47 mV (0.92%)
-     - sign-off of flow run 23
+     - 7.21 mV (1.03%)
+     - sign-off of flow run 26
    * - Static IR drop on ``VSS``
-     - 6.01 mV (0.86%)
-     - sign-off of flow run 23
+     - 7.19 mV (1.03%)
+     - sign-off of flow run 26
 
 The activity comes from a simulation without cell delays, so glitch power
 is not included.
@@ -565,7 +566,7 @@ Hand-off views
 ``make views`` writes the hand-off set into ``build/views/`` from the
 database that the flow's last stage signed off, and then runs the
 integration check on it. The sizes of each release are given in the README,
-section Release 1.0.
+section Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -615,8 +616,8 @@ have no arcs, and ``rst_n`` and ``ring_rst_n`` have setup arcs only. Each
 view has the outline area and the corner's leakage. The views are written
 without a driving cell on the inputs, so each pin takes its slew from the
 top. They carry no on-chip variation, so derate the block like any cell.
-Their input setup and hold arcs stay nominal, and on flow run 23 they came
-within 37.0 ps of the block's own timing at SS. No view holds a
+Their input setup and hold arcs stay nominal, and on flow run 26 they came
+within 36.8 ps of the block's own timing at SS. No view holds a
 combinational arc, because no output follows an input without a register
 between them.
 
@@ -737,8 +738,16 @@ about 800 ps of port path and clock, and 5 ps of slew and load.
      - 228.4 ps
      - 148.8 ps
      - flow run 23
+   * - Named ports
+     - 36.8 ps
+     - 18.9 ps
+     - flow run 26
+   * - Earliest change of an output, with the early views
+     - 22.4 ps
+     - 7.4 ps
+     - flow run 26
 
-The check passes on the views of flow run 23 with the early views. On the
+The check passes on the views of flow runs 23 and 26 with the early views. On the
 release 1.0 views, which have no early view, it fails at both corners, on
 ``eq_valid``, ``tim_ready``, ``map_ready`` and ``fft_ready``, and at SS on
 ``ring_out_valid`` as well. On flow run 21 it had failed at SS on
