@@ -9,115 +9,135 @@ block `alic` is hardened flat on ASAP7 at 1.125 GHz (889 ps) with six SRAM
 macros, eight multiply-accumulate lanes, a global stall and a control ring
 node on its own 100 MHz clock.
 
-![Routed alic, flow run 23, the release run](runs/final.png)
+![Routed alic, flow run 26, the release run of release 1.1](runs/final.png)
 
-The picture shows the routed block of flow run 23, the release run: the
-descriptor SRAM at the west edge, the two kernel SRAMs stacked and the three
-transmit buffers side by side in the west half, with their pins facing east,
-and the logic in the east half. Blue, red and green are the signal wires on
-M5, M6 and M7. runs/placed_units.png shows the placed cells of the same run
-coloured by unit, the port sides and the clock trunk.
+The picture shows the routed block of flow run 26: the descriptor SRAM at the
+west edge, the two kernel SRAMs stacked and the three transmit buffers side
+by side in the west half, with their pins facing east, and the logic in the
+east half. Blue, red and green are the signal wires on M5, M6 and M7.
+runs/placed_units.png shows the placed cells of the same run coloured by
+unit, the 34 spare-cell clusters framed in black, the port sides and the
+clock trunk.
+
+## Releases
+
+Each release is named by the commit from which its release run was built.
+The run records follow in later commits.
+
+| Release | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 candidate | 17f5bf32dce3ec9a8191215cf3fd349d89c66fb6 | flow run 21 | SIGNOFF PASS (27 checks), but its final stage, sign-off and views were run by hand past a failing ECO stage, and the integration check failed at SS | first signed-off layout |
+| 1.0 | 5fa71e442dd0246d4b99b443d1afd58db875b2d0 (flow and design files as at 2a3cb0138ffef1b72e6f1f0ce92a90f9ff197f1a) | flow run 23, one `make signoff` from a clean checkout of 2a3cb01 | SIGNOFF PASS (28 checks), every project check and the integration check passed | FFT port registers held beside their pins, ECO route step |
+| 1.1 | b510c049797b2140242b973c0b2237663711497e | flow run 26, one `make signoff` from a clean checkout of b510c04 | SIGNOFF PASS | spare cells, early timing views for hold, views committed under views/ and compared by the rebuilt check, bench run `rate` |
+
+Release 1.0 stays buildable from its commit. Its figures are in runs/runs.rst
+(run 23) and in the README of that commit.
 
 ## Targets and results
 
 The block is signed off. One `make signoff SIGNOFF_FLAGS="--record -j 7"`
-from a clean checkout of commit 2a3cb01 with an empty build/ (flow run 23,
-the release run) rebuilt it from synthesis through routing, the ECO stage and
-the GDS, and gave **SIGNOFF PASS** (28 checks passed, the lock check among
-them; frozen, antenna, rebuilt, levels, faults and record not applicable).
-The project's own checks and the hand-off views with their integration check
-passed in the same command, which ended with exit status 0 after 108
-minutes. Every figure below is from run 23 unless the Run column says
-otherwise.
+from a clean checkout of commit b510c04 with an empty build/ (flow run 26,
+the release run of release 1.1) rebuilt it from synthesis through the spare
+cells, routing, the ECO stage and the GDS to the views, and gave **SIGNOFF
+PASS** (29 checks passed, the lock and rebuilt checks among them; frozen,
+antenna, levels, faults and record not applicable, the record because the
+run wrote runs/signoff.csv). The rebuilt check found the seven committed
+views equal to the ones just built. The project's own checks and the
+integration check passed in the same command, which ended with exit status 0
+after 120 minutes. Every figure below is from run 26 unless the Run column
+says otherwise. Its worst setup and hold paths at SS and FF are in
+runs/run26_paths.txt.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup at SS (889 ps), functional mode | 0 | +14.7 ps, TNS 0 (`u_frame.step[1]` to `u_transmit.tx0.ram/addr_in[4]`); +138.8 ps at TT, +185.1 ps at FF | sign-off, run 23 |
-| Hold at SS, TT and FF, both modes | 0 | +27.3 ps at SS, +17.8 ps at TT, +9.2 ps at FF, the same in both modes | sign-off, run 23 |
-| Shift mode (5 ns) setup | 0 | +593.5 ps at SS | sign-off, run 23 |
-| No logic path from an input port to an output port | none | none (13 to `fft_ready` at the RTL freeze) | `make layout-check`, run 23 |
-| Stall tree and tap broadcast setup at SS, no exception (exit criterion 3) | 0 | stall +132.8 ps, broadcast +148.9 ps, no exception on either | `make stall-broadcast`, run 23 |
-| Throughput, 3,840 subcarriers | at most 15,360 cycles | 15,342 cycles | bench `workload`, run 23 |
-| Latency, input to output | at most 44 cycles | 42 cycles | bench `workload`, `gaps`, run 23 |
+| Core clock setup at SS (889 ps), functional mode | 0 | +8.5 ps, TNS 0 (`fft_index[0]` to `u_group.setup_group[2]`); +140.1 ps at TT, +187.6 ps at FF | sign-off, run 26 |
+| Hold at SS, TT and FF, both modes | 0 | +28.1 ps at SS, +17.9 ps at TT, +10.7 ps at FF, the same in both modes | sign-off, run 26 |
+| Shift mode (5 ns) setup | 0 | +595.7 ps at SS | sign-off, run 26 |
+| No logic path from an input port to an output port | none | none (13 to `fft_ready` at the RTL freeze) | `make layout-check`, run 26 |
+| Stall tree and tap broadcast setup at SS, no exception (exit criterion 3) | 0 | stall +102.8 ps, broadcast +128.6 ps, no exception on either | `make stall-broadcast`, run 26 |
+| Throughput, 3,840 subcarriers | at most 15,360 cycles | 15,342 cycles | bench `workload`, run 26 |
+| Latency, input to output | at most 44 cycles | 42 cycles | bench `workload`, `gaps`, run 26 |
+| Mapper rate | 1,920 points in each 20 us symbol | every symbol taken by cycle 21,091 of 22,497 | bench `rate`, run 26 |
 | Lanes | 6 to 12 | 8 | bench `workload` |
 | Random stalls on every interface | output identical to the unstalled run | identical | bench `stalls` (two seeds) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off, run 23 |
-| Line and branch coverage | 90% | 100%, 100% | sign-off, run 23 |
-| Cells | planned 50,000 placed | 38,847 synthesized, 43,801 placed (36,854 logic), 6,152 registers | sign-off, run 23 |
-| Die (locked outline) | at most 22,588 um2, 2:1, 53% starting utilization | 212.544 x 106.272 um (22,587.5 um2), 53.0% starting, 58.2% placed | sign-off and `make layout-check`, run 23 |
-| SLVT share of cells | at most 35% | 17.4% | `make layout-check`, run 23 |
-| Clock insertion delay, core_clk | at most 350 ps | 304.8 ps at SS, 200.9 ps at FF | `make clock-tree`, run 23 |
-| Clock skew, core_clk | at most 80 ps | 53.4 ps at SS, 40.8 ps at FF (derated spread 93.4 and 65.4 ps) | `make clock-tree`, run 23 |
-| Clock insertion delay and skew, ring_clk | 350 ps, 80 ps | 156.7 ps and 26.0 ps at SS, 93.6 ps and 20.8 ps at FF | `make clock-tree`, run 23 |
-| Port register skew | 5% of the period (44.45 ps) | 14.8 ps at FF, 13.6 ps at SS, 0 of 234 port registers over | sign-off, run 23 |
-| Clock slew at TT | 60 ps | 42.2 ps | sign-off, run 23 |
-| Slew and capacitance | 320 ps, 23.04 fF (Liberty) | 254.6 ps, 11.3 fF | sign-off, run 23 |
-| Power at the workload | none stated | 51.2 mW at TT, of which 36.0 mW in the SRAMs and 2.9 mW in the clock | sign-off, run 23 |
-| Static IR drop per rail | at most 3% | 0.92% VDD (6.5 mV), 0.86% VSS | sign-off, run 23 |
-| Routing | no marker | 0 markers | sign-off, run 23 |
-| DRC, LVS | clean | clean (25,440 markers of 16 rules that stock blocks break are not judged) | sign-off, run 23 |
-| Scan chains | 8, flushed | 8 chains (799 or 800 flops on clk, 549 on ring_clk), all pass | `make scan-flush`, run 23 |
-| Hand-off views against the block's own timing | within 45 ps on 17 ports | 37.0 ps at SS, 17.7 ps at FF | `make integration-check`, run 23 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off, run 26 |
+| Line and branch coverage | 90% | 100%, 100% | sign-off, run 26 |
+| Cells | planned 50,000 placed | 38,847 synthesized, 44,749 placed (of them 376 spare cells and 68 tie cells of the spares), 36,854 logic in the sign-off's count, 6,152 registers in the design and 36 spare flops | sign-off and `make layout-check`, run 26 |
+| Spare cells | about 1% of the logic cells, in clusters, one within about 20 um of each unit | 376 spare cells (340 logic, 36 scan flops) in 34 clusters, 0.96% of the logic cells at placement, every unit's register centroid within 11.4 um of a cluster | spares stage and `make spare-check`, run 26 |
+| Die (locked outline) | at most 22,588 um2, 2:1, 53% starting utilization | 212.544 x 106.272 um (22,587.5 um2), 53.0% starting, 58.6% placed in the sign-off's count with taps and spares; 57.8% of cells and macros without fill, taps (0.6%) and spares (0.25%) | sign-off and `make layout-check`, run 26 |
+| SLVT share of cells | at most 35% | 17.1% | `make layout-check`, run 26 |
+| Clock insertion delay, core_clk | at most 350 ps | 327.2 ps at SS, 220.0 ps at FF | `make clock-tree`, run 26 |
+| Clock skew, core_clk | at most 80 ps | 69.2 ps at SS, 53.3 ps at FF (derated spread 112.3 and 80.0 ps) | `make clock-tree`, run 26 |
+| Clock insertion delay and skew, ring_clk | 350 ps, 80 ps | 156.9 ps and 27.3 ps at SS, 93.8 ps and 21.6 ps at FF | `make clock-tree`, run 26 |
+| Port register skew | 5% of the period (44.45 ps) | 21.7 ps at SS, 19.9 ps at TT, 18.4 ps at FF, 0 of 234 port registers over | sign-off, run 26 |
+| Clock slew at TT | 60 ps | 47.5 ps | sign-off, run 26 |
+| Slew and capacitance | 320 ps, 23.04 fF (Liberty) | 266.2 ps, 11.5 fF | sign-off, run 26 |
+| Power at the workload | none stated | 51.5 mW at TT, of which 36.0 mW in the SRAMs and 3.1 mW in the clock | sign-off, run 26 |
+| Static IR drop per rail | at most 3% | 1.03% VDD (7.2 mV), 1.03% VSS | sign-off, run 26 |
+| Routing | no marker | 0 markers | sign-off, run 26 |
+| DRC, LVS | clean | clean (25,642 markers of 15 rules that stock blocks break are not judged) | sign-off, run 26 |
+| Scan chains | 8, flushed | 8 chains (804 or 805 flops on clk, 551 on ring_clk, the 36 spare flops among them), all pass | `make scan-flush`, run 26 |
+| Hand-off views against the block's own timing | within 45 ps on 17 ports, and hold at every output | named ports within 36.8 ps at SS and 18.9 ps at FF, hold at all 110 outputs within 22.4 ps at SS and 7.4 ps at FF | `make integration-check`, run 26 |
+| Committed views equal the rebuilt ones | LEF, timing, early and constraint views | 7 of 7 equal, byte for byte | sign-off, run 26 |
 
 ## Status
 
-Closed (SIGNOFF PASS on run 23, from one `make signoff`):
+Closed (SIGNOFF PASS on run 26, from one `make signoff`):
 - the specification (doc/), the reference model, the full-size RTL, the
-  self-checking testbench with its eleven runs, mutants and coverage (in CI);
+  self-checking testbench with its twelve runs, mutants and coverage (in CI);
 - the registered `fft_ready` (design review R3-1 to R3-5), the clock trunk
   and gate-level tree, the buffered scan ports, the frozen outline, the gap
-  between the stacked kernel SRAMs and the repair margins;
-- the FFT port registers held beside their pins (an inclusive region at the
-  west edge, *Specification*, section Floorplan and clocking), which closed
-  the integration check's miss of run 21 at SS;
-- the ECO stage: an edit step and a route step that routes the edits with
-  their neighbours and holds the rest of the die, proved on run 21's routed
-  database with 2 and 24 new cells (run 22). On run 23 it had nothing to
-  repair;
+  between the stacked kernel SRAMs, the repair margins and the FFT port
+  region at the west edge;
+- the spare cells: a flow stage of their own after global placement, 34
+  clusters on a grid, in the SRAM pin channels and at every unit, with the
+  logic spares tied and dont_touch and the spare flops on the clock tree and
+  in the scan chains (*Specification*, section Spare cells; *Integration*,
+  section Late fixes), and the spare check;
+- the early timing views, which carry each output's earliest change for
+  hold at the chip, and the integration check of hold at every output;
+- the committed views under views/, compared with every rebuild;
+- the ECO stage (edit and route steps, proved on run 21's database in run 22);
 - every sign-off check, and the project's clock-tree, scan flush, layout,
-  four-state, stall and broadcast, and integration checks;
-- the hand-off views of run 23 (Release 1.0).
+  four-state, stall and broadcast, integration and spare checks.
 
 Open: nothing is on the pending list (`signoff/pending` is empty). The
 weaknesses below stand.
 
 RTL freeze is declared at the RTL of commit f4ff27e. Two changes were made
-since, each with its reason in *Specification* and *Design review*. The CI
-(`.ci/run`, which runs `make test`) passed from a clean clone with an empty
-HOME at commit 8a05224, whose flow and design files are those of 2a3cb01. It
-does not run the back end.
+since, each with its reason in *Specification* and *Design review*, and none
+for release 1.1. The CI (`.ci/run`, which runs `make test`) passed from a
+clean clone with an empty HOME at the release commit b510c04. It does not
+run the back end.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. It contains the RTL, the testbench and model,
-the constraints, the flow and its checks, the sign-off configuration and
-the run records of this repository, and the hand-off views below, which
-`make views` rebuilds into build/views. The tag first stood at commit
-17f5bf3 (flow run 21), whose final stage, sign-off and views had been run by
-hand past a failing ECO stage, and whose integration check failed at SS. It
-was moved to the commit that records run 23; 17f5bf3 keeps the tag
-`v1.0-rc1`.
+Release 1.1 contains the RTL, the testbench and model, the constraints, the
+flow and its checks, the sign-off configuration, the run records of this
+repository, and the hand-off views below. The LEF, the four Liberty views and
+both constraint files are committed under views/. They are written by
+`make views` (flow/write_views.sh, flow/write_views.tcl and
+flow/write_views_mode.tcl) from the routed database of flow run 25, and every
+whole sign-off compares them with the views that it has just rebuilt (the
+rebuilt check, with the Liberty figures allowed 1% or 0.5 ps). The layout,
+the netlist and the parasitics are not committed, since the project keeps no
+GDS, netlist or SPEF. `make views` rebuilds them into build/views from the
+routed database, and `make signoff` does so from a clean checkout.
 
-| | |
-|---|---|
-| Flow commit | 2a3cb01 (clean checkout, empty build/, one `make signoff SIGNOFF_FLAGS="--record -j 7"`) |
-| Run | flow run 23 (runs/runs.rst, excerpt in runs/run23_signoff.txt), figures in runs/signoff.csv |
-| Verdict | SIGNOFF PASS, and every project check and the integration check passed |
-| Not met | nothing on the pending list |
-
-| View | File | Size (bytes) |
+| View | File | Size (bytes), run 26 |
 |---|---|---|
-| Layout, routed and filled, SRAMs as empty cells | alic.gds | 55,617,912 |
-| Abstract | alic.lef | 42,909 |
-| Timing view at SS | alic_slow.lib | 213,650 |
-| Timing view at FF | alic_fast.lib | 213,170 |
-| Netlist with scan | alic.v | 5,436,377 |
-| Parasitics at SS and FF | alic_slow.spef, alic_fast.spef | 58,134,786 each |
-| Constraints, functional and shift modes | alic_func.sdc, alic_shift.sdc | 252,467 and 242,859 |
+| Layout, routed and filled, SRAMs as empty cells | alic.gds (build/views) | 56,311,872 |
+| Abstract | views/alic.lef | 42,986 |
+| Timing views at SS and FF, latest change of each output | views/alic_slow.lib, views/alic_fast.lib | 213,654 and 213,241 |
+| Early views at SS and FF, earliest change of each output | views/alic_slow_early.lib, views/alic_fast_early.lib | 213,660 and 213,247 |
+| Netlist with scan and spare cells | alic.v (build/views) | 5,519,887 |
+| Parasitics at SS and FF | alic_slow.spef, alic_fast.spef (build/views) | 59,383,434 each |
+| Constraints, functional and shift modes | views/alic_func.sdc, views/alic_shift.sdc | 248,267 and 241,695 |
 | Reference model | model/ | |
 
 *Integration* describes how to place, clock, reset, test and power the block
-with these views.
+with these views, how to read the timing and early views, and how to make a
+late fix with the spare cells.
 
 ## Using it
 
@@ -132,13 +152,16 @@ Verilog, KLayout and Python 3 with PyYAML.
     make signoff         # the flow, the whole sign-off, the project's own checks and the views
     make views           # hand-off views in build/views and the integration check
     make stall-broadcast # stall tree and tap broadcast at SS, with no exception on them
+    make spare-check     # every planned spare cell in the routed database and the netlist
 
 `build/` holds every result and can be a link to a cache folder. Flow stages
 rerun when the content of their inputs changes (flow/run_stage.py keeps a
 hash of each stage's RTL, constraints, settings and scripts). The stages are
-synth, floorplan, global-place, place, scan (chain stitching), cts (trunk and
-tree), grt, route, eco (repairs on the extracted routed block, then routing of
-the touched nets and their neighbours, with the rest held) and final (density fill, extraction, reports and GDS).
+synth, floorplan, global-place, spares (the spare-cell clusters, fixed and
+tied, *Specification*, section Spare cells), place, scan (chain stitching),
+cts (trunk and tree), grt, route, eco (repairs on the extracted routed block,
+then routing of the touched nets and their neighbours, with the rest held)
+and final (density fill, extraction, reports and GDS).
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's main figures to
 runs/signoff.csv, which later runs are compared with.
 
@@ -153,15 +176,16 @@ Only the verdict SIGNOFF PASS of `signoff` signs the design off, and the
 checks that it makes are not repeated here. The project's own checks cover
 what it does not measure:
 
-| Check | Script | Result on run 23 |
+| Check | Script | Result on run 26 |
 |---|---|---|
-| Scan flush through all eight chains at the 5 ns shift clock | tests/scan_flush/run.sh | pass, 8 of 8 chains (on run 21 it first stopped on a missing model of ICGx5, added in 0cf797b) |
+| Scan flush through all eight chains at the 5 ns shift clock, with the spare flops counted against the chain list | tests/scan_flush/run.sh | pass, 8 of 8 chains, 6,180 scan flops of which 36 spares |
 | Insertion delay and skew at SS and FF over every register and SRAM clock pin | flow/check_clock_tree.tcl | pass |
-| Outline, utilization, macros, pin sides and layers, signal layers, SLVT share, chains | flow/check_floorplan.py | pass |
+| Outline, utilization (placed cells and macros, with taps and spares apart and fill left out), macros, pin sides and layers, signal layers, SLVT share, chains | flow/check_floorplan.py | pass, placed utilization 57.8% of cells and macros, taps 0.6%, spares 0.25% |
 | Constraints of both modes with a clean check_setup, and no logic path from an input port to an output port | flow/check_constraints.tcl | pass |
-| No control output unknown after reset (four-state, Icarus), also with a beat held from time 0 | tests/four_state/run.sh | pass |
-| Stall tree and tap broadcast at SS with no exception on them | flow/check_stall_broadcast.tcl | pass |
-| Hand-off views in a generated top: arcs, pins, endpoints and 17 ports against the block | flow/integration/run.sh | pass, 37.0 ps at SS and 17.7 ps at FF at most (failed on run 21 at SS: 72.2 ps on `fft_i[3]`) |
+| No control output unknown after reset (four-state, Icarus), also with a beat held from time 0 | tests/four_state/run.sh | pass, 2 runs |
+| Stall tree and tap broadcast at SS with no exception on them | flow/check_stall_broadcast.tcl | pass, stall +102.8 ps, broadcast +128.6 ps |
+| Hand-off views in a generated top: arcs, pins, endpoints, 17 ports against the block, and hold at all 110 outputs against the block's earliest change | flow/integration/run.sh | pass, named ports within 36.8 ps at SS and 18.9 ps at FF, hold at the outputs within 22.4 and 7.4 ps (failed on run 21 at SS: 72.2 ps on `fft_i[3]`) |
+| Every planned spare cell in the routed database and the hand-off netlist, with its master, place, orientation and ties, and every spare flop stitched | flow/check_spares.py | pass, 376 of 376 |
 
 Each of these checks was seen to fail once on a broken input: the scan flush
 on a netlist with two SI connections of chain 3 swapped, the clock tree check
@@ -172,19 +196,29 @@ chain lists and run 16's abutted kernel SRAMs, the constraint check on run
 16's placed database (13 logic paths from `fft_index` and `fft_sos` to
 `fft_ready`), the four-state check as described in the run record *Four-state
 reset check* and on a ready register without reset, the stall and broadcast
-check with a 600 ps clock and an added false path, and the integration check
-on a Liberty without `eq_valid`.
+check with a 600 ps clock and an added false path, the integration check
+on a Liberty without `eq_valid` and on the views of release 1.0, whose single
+clock-to-output table per output is up to 228.4 ps late for hold at SS on
+`eq_valid` (run record *Output spread*), and the spare check on run 25's
+routed database with `spare_17_nand2` removed and on a netlist without it.
 
 The testbench (tb/alic_tb.sv) is self-checking against vectors that the
-reference model (model/) writes into tests/cases/. Its runs and what each
-covers are listed in *Design review*. Four mutants survive in the sign-off
-run, within the bar:
+reference model (model/) writes into tests/cases/. Its twelve runs and what
+each covers are listed in *Design review*. For this release it gained two
+checks of what the specification requires: in every run, a ring command sent
+while the FFT holds a group open must be answered within 16 ring cycles
+(*Specification*, section Access schedule), and the run `rate` paces the
+mapper at 1,920 points in each 20 us symbol and fails a symbol that is not
+taken within its period. Each was seen to fail on a broken copy of the RTL.
+The same four mutants still survive in the sign-off run, within the bar.
+*Design review*, section Surviving mutants, gives the runs tried against
+each:
 
 | Mutant | Why no test catches it |
 |---|---|
-| `open_tag[0]` stuck at 0 in the stall unit's bank compare | cause 2 of the stall is only high while no frame runs, so no output changes |
+| `open_tag[0]` stuck at 0 in the stall unit's bank compare | cause 2 of the stall holds for about 13,800 cycles over the runs, always with equal tags and nothing in flight, so the mutant only drops stall cycles of an idle pipeline |
 | `next_tag_q[1]` stuck at 1 | the same stall cause 2 tag logic |
-| `fill_q[26]` stuck at 1 in the packer's clean test | only `map_ready` timing moves, which the interface leaves free |
+| `fill_q[26]` stuck at 1 in the packer's clean test | only `map_ready` timing moves, by at most one clearing pass, which the interface leaves free and which run `rate` absorbs |
 | `stall_q` inverted as the condition of the `combine_tag_q` hold | the same stall cause 2 tag logic |
 
 Other weaknesses found so far:
@@ -207,17 +241,26 @@ Other weaknesses found so far:
   lengths and the flop count with the chain list, not the order of the flops.
 - The clock tree check reads one extracted SPEF for both corners, because the
   kit has one set of RC rules.
-- Each output of the timing views has one clock-to-output table, from its
-  latest path. On flow run 16 the earliest change came up to 225 ps sooner at
-  SS than the view shows, so hold at the chip on the block's outputs needs
-  flat timing or that allowance (*Integration*, section Hand-off views).
+- The early views are derived, not characterized. Each clock-to-output
+  table of the timing view moves by the output's measured spread from its
+  latest to its earliest change, which holds because both changes leave
+  through the same output driver. write_views.tcl stops if the latest change
+  differs from the table by more than 1 ps (run record *Output spread*).
+- Five outputs (`eq_valid`, `fft_ready`, `map_ready`, `tim_ready` and
+  `ring_out_valid`) still pass through a reset gate after their port
+  register, so their earliest and latest changes differ by up to 310.9 ps at
+  SS (flow run 23). The early views carry that spread, and the RTL was left
+  as it is.
+- The spare check judges a spare cell by its name, master, place and ties.
+  After a late fix it names each spare that the fix used, so it then fails by
+  design (*Integration*, section Late fixes).
 - The ECO stage repairs on the flow's own extraction, not on the sign-off's
   figures, and only where a corner's slack is below 0 ps. Its repair has no
   parasitics for the nets that it edits, and its route step also moves the
   wires of the neighbours that it frees: forced to repair hold to 10 ps on
   run 21's database, it ended at +2.08 ps on an SRAM input (run 22). On the
-  release run it made no edit, so the route step of commit 2a3cb01 has run on
-  run 21's database only (run 22), and never inside a whole `make signoff`.
+  release runs 23 and 26 it made no edit, so its route step has run on run
+  21's database only (run 22), and never inside a whole `make signoff`.
 - Every figure that involves an SRAM path rests on the typical-only SRAM
   views and is an estimate.
 
@@ -232,7 +275,8 @@ Other weaknesses found so far:
 | tests/four_state/ | four-state reset check (Icarus) |
 | tests/scan_flush/ | scan flush simulation of the gate netlist (Icarus) |
 | constraints/ | SDC of the func and shift modes, and the flow's copy of func with scan_en free |
-| flow/ | flow settings, floorplan, power grid, scan swap and stitching, clock trunk, ECO, views and the project's checks |
+| flow/ | flow settings, floorplan, spare cells, power grid, scan swap and stitching, clock trunk, ECO, views and the project's checks |
 | flow/integration/ | top-level check of the hand-off views |
+| views/ | committed LEF, timing, early and constraint views of the release, written by `make views` |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | table of flow runs, the records of runs that decided something, pictures and sign-off figures |
