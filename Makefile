@@ -7,6 +7,7 @@ RESULTS = build/flow/results/asap7/alic/base
 
 .PHONY: test model cases bench function four-state synth floorplan global-place spares place scan cts grt route eco final \
         early floorplan-check signoff signoff-run scan-flush clock-tree layout-check views integration-check \
+        eco-copy eco-function eco-four-state \
         stall-broadcast spare-check clean
 
 # Continuous integration
@@ -31,6 +32,25 @@ function:
 # No control output unknown after reset, in four-state simulation
 four-state:
 	tests/four_state/run.sh
+
+# Release 1.2: release 1.1's sources with the change's patch, in a copy under build/
+ECO = saturated
+ECO_COPY = build/eco/$(ECO)
+ECO_CONFIG = signoff/alic_$(ECO).toml
+
+eco-copy:
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)
+	cp -r rtl tb model tests design.json $(ECO_COPY)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_COPY) < eco/$(ECO).patch
+	$(PYTHON) eco/write_design.py $(ECO_COPY)
+
+# Bench, mutants and coverage of the change, and its four-state check
+eco-function: eco-copy
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_function
+
+eco-four-state: eco-copy
+	tests/four_state/run.sh $(ECO_COPY)/rtl
 
 # Flow stages, rerun when their inputs' content changes
 synth floorplan global-place spares place scan cts grt route eco final:
