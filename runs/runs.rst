@@ -559,3 +559,53 @@ through five hold buffers and the group former's logic to
 ``u_group.setup_group[2]`` (+8.5 ps), the worst hold paths at both corners lie
 between entries of the response FIFO (+28.1 ps at SS, +10.7 ps at FF), and
 the worst setup path at FF ends at ``tim_ready`` (+187.6 ps).
+
+The clock tree check names the sinks that set the core_clk figures at SS in
+its reports (build/flow/reports/asap7/alic/base/6_clock_tree.rpt of runs 23
+and 26). The clock path of each named sink was then traced stage by stage
+with OpenROAD on both routed databases, with ``6_final.spef``, the flow's
+slow libraries and ``constraints/alic_func.sdc`` as
+``flow/check_clock_tree.tcl`` loads them, without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure at SS
+     - Run 23
+     - Run 26
+   * - Latest (insertion)
+     - 304.8 ps, ``u_kernel.kern_b.ram/clk``
+     - 327.2 ps, ``u_kernel.kern_b.ram/clk``
+   * - Earliest
+     - 251.3 ps, ``u_output.bank_tag[0]``
+     - 258.0 ps, ``spare_23_flop/CLK``
+   * - Skew
+     - 53.4 ps
+     - 69.2 ps
+   * - ``clkbuf_2_1__f_clk_tap`` output to ``clkbuf_leaf_3_clk_tap`` input
+     - 16.9 ps, 7 loads
+     - 28.5 ps, 8 loads
+   * - ``clkbuf_leaf_3_clk_tap``, input to output
+     - 49.5 ps
+     - 56.1 ps
+
+The latest sink is the same in both runs, and 20.0 of its 22.4 ps arise
+between the output of the tree builder's level-2 buffer and the input of
+the SRAM clock driver. The level-2 buffer
+``clkbuf_2_1__f_clk_tap`` drives eight leaf buffers in run 26 against seven,
+and the wire from it to ``clkbuf_leaf_3_clk_tap`` in the west half, which
+feeds the driver of the ``kern_b`` clock pin, went from 16.9 to 28.5 ps.
+The clock tree stage saw 496 sinks on ``clk_tap`` against 488, with 82 leaf
+drivers of free-running registers against 75 once the 34 spare flops on
+``clk`` had joined them. The trunk is not
+the cause. ``clk_tap_driver`` stands at (2.38, 5.13) um in both runs, the
+trunk log reads one buffer over 147.6 um to the root at (102.4, 53.6) in
+both, and the arrival at the trunk's end moved by 0.2 ps (39.6 and
+39.8 ps).
+
+The new earliest sink is a spare flop alone behind its own leaf driver
+(``clk_leaf_81``, one load) in the north-east. The earliest figure itself rose by 6.7 ps, so the
+skew grew with the latest sink, not with the spare flop's leaf. Which of the
+eight leaves under ``clkbuf_2_1__f_clk_tap`` is new, and how much of the
+28.5 ps is detour and how much is load, was not traced.
