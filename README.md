@@ -263,6 +263,17 @@ Other weaknesses found so far:
   21's database only (run 22), and never inside a whole `make signoff`.
 - Every figure that involves an SRAM path rests on the typical-only SRAM
   views and is an estimate.
+- The worst setup path at SS in flow run 26, from `fft_index[0]` to
+  `u_group.setup_group[2]` (+8.5 ps), carries five hold buffers (`hold3040`,
+  `hold3975`, `hold3041`, `hold3950` and `hold3454`) with 178.5 ps of its
+  1,102.0 ps arrival (runs/run26_paths.txt). They come from the clock tree
+  stage's hold repair at the input. The FFT inputs' minimum input delay is 0
+  at the mean clock arrival (constraints/alic_func.sdc, and *Integration*,
+  section Port timing), while the port registers capture on their own late
+  clock with derate, uncertainty and the 15 ps repair margin. At FF the
+  input register `u_group.input_register.g_chunk[2].bits[32]` captures
+  45.8 ps after that reference, and the chain keeps it at +30.3 ps of hold.
+  A faster speed grade would look here first.
 
 ## Layout of the repository
 
