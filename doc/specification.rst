@@ -34,6 +34,9 @@ since the freeze:
        two buffer levels under every 32-flop gate (run record *Clock tree
        insertion delay*)
 
+Release 1.2 adds one more change as a patch of release 1.1, which section
+Release 1.2 describes.
+
 Arithmetic
 ----------
 
@@ -755,6 +758,54 @@ of the block apart from the reset synchronizers, a spare flop gets a
 synchronous reset when it needs one. The fix feeds its ``D`` through a spare
 gate with the domain's synchronized reset (``core_reset`` or ``ring_reset``,
 active high), for example a ``NOR2x1`` of the inverted data and the reset.
+
+Release 1.2
+-----------
+
+Release 1.2 adds bit 4 ``SATURATED`` to ``STATUS``, read only and cleared by
+writing 1 like the other sticky bits. The subtract stage saturates each
+difference to 16 bits without a trace. A kernel table loaded at the wrong
+scale, or a leakage estimate that overshoots, therefore clips subcarriers
+while nothing at the ports or in the registers shows it. With the bit, your
+software can see that the output was clipped and check the tables.
+
+.. list-table:: ``STATUS.SATURATED``
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Bit 4
+   * - A beat leaves the subcarrier FIFO head for the output queue with its
+       I or Q difference saturated (the 17-bit difference overflowed)
+     - Set in the next cycle
+   * - A result of exactly 0x7FFF or 0x8000 without overflow
+     - Unchanged
+   * - A core reset
+     - Cleared
+   * - A ``STATUS`` write with bit 4 set
+     - Cleared, but left set if a saturated beat leaves in the cycle of
+       that write
+   * - Any other cycle
+     - Held
+
+The change came after the RTL freeze and must fit release 1.1's base
+layers, so it is made in the metal and via layers of release 1.1 with its
+spare cells (see Spare cells). The overflow event and the sticky register are
+built at the output stage's cluster ``spare_17``, whose flop
+``spare_17_flop`` is already a leaf of the ``core_clk`` tree and a member of
+a scan chain. ``SDFHx1`` has only ``QN``, and the flop holds the true value,
+so a spare inverter on ``QN`` gives ``SATURATED`` and drives both the hold
+term and the net to the control unit. The clear from the ``STATUS`` write
+and the read value are formed at the control unit's cluster ``spare_07``.
+Spare buffers of the clusters between them repeat the two long nets.
+
+Release 1.1's RTL, flow and sign-off configuration stay as they are. The
+change is kept as a patch, eco/saturated.patch, which ``make eco-copy``
+applies to a copy of the sources under build/eco/saturated. The bench,
+mutants, coverage, four-state check, gate simulation and equivalence of the
+change all run on that copy, and its sign-off configuration is
+signoff/alic_saturated.toml. The review of the change is recorded in
+*Design review*, section Release 1.2.
 
 Power grid
 ----------
