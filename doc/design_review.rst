@@ -11,7 +11,9 @@ registered ``fft_ready``, made after flow run 16 missed the 150 ps
 port-to-port path from ``fft_index`` to ``fft_ready`` at SS. The testbench runs are named as in the testbench
 (``workload``, ``stalls``, ``gaps``, ``bursts``, ``reset_core``,
 ``reset_ring``, ``ring``, ``errors``, ``race``, ``rate``). IDs T come from the
-testbench itself.
+testbench itself. IDs E come from the review of release 1.2, which adds
+``STATUS.SATURATED`` as a metal-only change of release 1.1 (*Specification*,
+section Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +259,71 @@ testbench itself.
      - Text corrected. Output values do not change, and the latency stays
        at most 42 cycles.
      - ``workload`` (``FIGURE symbol_cycles``), ``gaps``
+   * - E1
+     - ``SATURATED`` read with the wrong polarity. The spare flop
+       ``SDFHx1`` has only ``QN``, and its ``D`` takes the synchronous reset
+       through a spare gate, so the flop holds the true value. Read from
+       ``QN`` directly, bit 4 reads 1 after reset, a write of 1 can never
+       clear it, and a hold term fed from ``QN`` toggles every cycle.
+     - Serious
+     - A spare inverter on ``QN`` gives ``SATURATED`` and drives both the
+       hold term and the net to the control unit.
+     - The patched bench's reset, set and clear cases in gate simulation of
+       the ECO netlist, and equivalence with the patched RTL
+   * - E2
+     - The change's configuration would judge release 1.1's RTL and bench.
+       With the release design file, the rtl check compares the ECO netlist
+       with rtl/, where bit 4 is 0, and bench, coverage, mutants and gate
+       simulation never run the patched RTL.
+     - Serious
+     - ``make`` writes a design file for the patched copy with every path
+       pointing into it (eco/write_design.py), and the change's
+       configuration signoff/alic_saturated.toml names that file. The
+       four-state check runs on the copy too.
+     - The change's sign-off run, with bench, mutants, coverage, gate
+       simulation and the rtl check judged on the copy
+   * - E3
+     - The spare check fails on every spare that the change uses, because
+       it requires each logic spare tied, dont_touch and open, and each
+       spare flop's ``D`` on its tie cell.
+     - Serious
+     - A list in eco/ names the spares used (eco/saturated_spares.txt).
+       With the list, the check holds those cells to their planned place,
+       master and clock, with their inputs off the tie and their outputs
+       connected, and the other spares to the rules of release 1.1. Without
+       the list nothing changes.
+     - The spare check passing on the change with the list, and failing
+       once without the list and once with a used spare left out of it
+   * - E4
+     - Nothing ties the rebuilt base to the released layers. The record
+       check allows 2% on each figure, and the frozen check compares only
+       with whatever base was rebuilt.
+     - Serious
+     - A hash of release 1.1's base layers (the name, master, place and
+       orientation of every instance, fill included) is taken once from the
+       release database by eco/base_layers.py and committed as
+       eco/base_layers.sha256. The ECO stage stops on any other hash.
+     - The hash check passing on the rebuilt base, and failing once on a
+       base with one cell moved
+   * - E5
+     - Each cluster has one ``XOR2x1``, while I and Q saturate separately.
+     - Minor
+     - The existing overflow selects are traced in the base netlist first,
+       and a second ``XOR2x1`` is taken from the neighbouring grid cluster
+       if one is missing.
+     - The ECO's netlist edit record in runs/
+
+Release 1.2
+-----------
+
+The review of release 1.2 worked through the patch and the planned netlist
+edit of *Specification*, section Release 1.2, and its failing cases are
+E1 to E5 above. The following were found sound on reading: the race between a write of
+1 and a new event, the clear in the write's own cycle, the reset, the gating
+of the event by the FIFO pop under a stall, and setup and hold on the two
+long nets between ``spare_17`` and ``spare_07``. No slack figures of the
+existing subtract path were at hand, so the timing of the event term that
+taps it is left to the change's sign-off.
 
 Surviving mutants
 -----------------
