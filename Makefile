@@ -6,12 +6,12 @@ CONFIG = signoff/alic.toml
 RESULTS = build/flow/results/asap7/alic/base
 
 .PHONY: test model cases bench function four-state synth floorplan global-place spares place scan cts grt route eco final \
-        early floorplan-check signoff signoff-run scan-flush clock-tree layout-check views integration-check \
-        eco-copy eco-function eco-four-state \
+        early floorplan-check signoff signoff-base signoff-run scan-flush clock-tree layout-check views integration-check \
+        eco-copy eco-function eco-four-state eco-synth eco-final eco-views eco-signoff eco-signoff-run eco-base-layers \
         stall-broadcast spare-check clean
 
 # Continuous integration
-test: model cases function four-state spares early floorplan-check
+test: model cases function four-state eco-function eco-four-state spares early floorplan-check
 
 # Reference model self-test
 model:
@@ -52,6 +52,48 @@ eco-function: eco-copy
 eco-four-state: eco-copy
 	tests/four_state/run.sh $(ECO_COPY)/rtl
 
+# Synthesis of the patched copy, which the change's equivalence check reads
+eco-synth: eco-copy
+	$(PYTHON) flow/run_stage.py synth --variant $(ECO) --rtl $(ECO_COPY)/rtl
+
+# The change on the base's routed database: netlist edit, routing of the changed nets, fill, extraction and GDS
+ECO_RESULTS = build/flow/results/asap7/alic/$(ECO)
+ECO_REPORTS = build/flow/reports/asap7/alic/$(ECO)
+ECO_VIEWS = build/views_$(ECO)
+
+eco-final: final
+	$(PYTHON) eco/run_eco.py
+
+eco-views: eco-final
+	flow/write_views.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)
+	flow/integration/run.sh $(ECO_VIEWS) $(ECO_RESULTS)/6_final.odb
+
+# Sign-off of the change, then the project's own checks on its layout
+eco-signoff: eco-final
+	status=0; \
+	$(MAKE) eco-synth || status=1; \
+	$(MAKE) eco-views || status=1; \
+	$(MAKE) eco-signoff-run || status=1; \
+	$(MAKE) eco-base-layers || status=1; \
+	$(MAKE) eco-four-state || status=1; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_BUILD=build/scan_flush_$(ECO) || status=1; \
+	$(MAKE) clock-tree CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  CLOCK_REPORT=$(ECO_REPORTS)/6_clock_tree.rpt || status=1; \
+	$(MAKE) layout-check LAYOUT_VARIANT=$(ECO) || status=1; \
+	$(MAKE) stall-broadcast BLOCK_DB=$(ECO_RESULTS)/6_final.odb BLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  STALL_WORK=build/stall_broadcast_$(ECO) || status=1; \
+	$(MAKE) spare-check BLOCK_DB=$(ECO_RESULTS)/6_final.odb VIEWS=$(ECO_VIEWS) SPARE_USED=eco/$(ECO)_spares.txt || status=1; \
+	exit $$status
+
+eco-signoff-run:
+	mkdir -p build
+	flock build/signoff.lock $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/alic_$(ECO)
+
+# Every instance's name, master, place and orientation equal to release 1.1's, on the change's layout
+eco-base-layers:
+	ALIC_CHECK_DB=$(ECO_RESULTS)/6_final.odb ALIC_BASE_HASH=eco/base_layers.sha256 \
+	  openroad -python -no_init -no_splash -exit eco/base_layers.py
+
 # Flow stages, rerun when their inputs' content changes
 synth floorplan global-place spares place scan cts grt route eco final:
 	$(PYTHON) flow/run_stage.py $@
@@ -64,10 +106,14 @@ early: spares
 floorplan-check: spares
 	$(PYTHON) flow/run_stage.py check --on 3_3_place_gp.odb
 
+# Release 1.1 and the release 1.2 change side by side, each signed off with the project's own checks
+signoff: final
+	$(MAKE) -k -j2 --output-sync=recurse signoff-base eco-signoff
+
 # Hand-off views, the whole sign-off from the routed database, then the project's own checks
 # The views come first, because the sign-off compares them with the committed ones. Each part runs even when an
 # earlier one fails, so that one run lists every miss.
-signoff: final
+signoff-base: final
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) signoff-run || status=1; \
@@ -81,21 +127,33 @@ signoff: final
 
 SIGNOFF_FLAGS ?=
 
+# Both sign-off runs may record into runs/signoff.csv, so they take turns.
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/alic
+	mkdir -p build
+	flock build/signoff.lock $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/alic
 
 # Shift a flush pattern through every scan chain of the routed netlist
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_BUILD ?= build/scan_flush
+
 scan-flush:
-	tests/scan_flush/run.sh $(RESULTS)/6_final.v
+	tests/scan_flush/run.sh $(SCAN_NETLIST) $(SCAN_BUILD)
 
 # Insertion delay and skew at the slow and fast corners, on the routed database
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_REPORT ?= build/flow/reports/asap7/alic/base/6_clock_tree.rpt
+
 clock-tree:
-	ALIC_CHECK_DB=$(RESULTS)/6_final.odb ALIC_SPEF_SLOW=$(RESULTS)/6_final.spef ALIC_SPEF_FAST=$(RESULTS)/6_final.spef \
-	  ALIC_REPORT=build/flow/reports/asap7/alic/base/6_clock_tree.rpt openroad -exit -no_init -threads 7 flow/check_clock_tree.tcl
+	ALIC_CHECK_DB=$(CLOCK_DB) ALIC_SPEF_SLOW=$(CLOCK_SPEF) ALIC_SPEF_FAST=$(CLOCK_SPEF) \
+	  ALIC_REPORT=$(CLOCK_REPORT) openroad -exit -no_init -threads 7 flow/check_clock_tree.tcl
 
 # Outline, utilization, pin sides, layers, SLVT share and chains on the routed database
+LAYOUT_VARIANT ?= base
+
 layout-check:
-	ALIC_SCAN_CHAINS=build/flow/reports/asap7/alic/base/scan_chains.txt $(PYTHON) flow/run_stage.py check --on 6_final.odb
+	ALIC_SCAN_CHAINS=build/flow/reports/asap7/alic/base/scan_chains.txt $(PYTHON) flow/run_stage.py check --on 6_final.odb \
+	  --variant $(LAYOUT_VARIANT)
 
 # Hand-off views of the routed block, then the integration check on them
 # The views come from the signed-off database named here; each timing view is written in a session of its own.
@@ -112,13 +170,19 @@ integration-check:
 	flow/integration/run.sh $(VIEWS) $(BLOCK_DB)
 
 # Stall tree and tap broadcast at the slow corner, with no exception on them
+STALL_WORK ?= build/stall_broadcast
+
 stall-broadcast:
-	ALIC_CHECK_DB=$(BLOCK_DB) ALIC_SPEF_SLOW=$(BLOCK_SPEF) ALIC_SDC=constraints/alic_func.sdc ALIC_WORK=build/stall_broadcast \
+	ALIC_CHECK_DB=$(BLOCK_DB) ALIC_SPEF_SLOW=$(BLOCK_SPEF) ALIC_SDC=constraints/alic_func.sdc ALIC_WORK=$(STALL_WORK) \
 	  openroad -exit -no_init -threads 4 flow/check_stall_broadcast.tcl
 
 # Every planned spare cell in the routed database and the hand-off netlist, at its planned place
+# With SPARE_USED, the spares that a change lists are held to its rules instead
+SPARE_USED ?=
+
 spare-check:
 	ALIC_SPARE_PLAN=build/flow/reports/asap7/alic/base/spares.txt ALIC_CHECK_DB=$(BLOCK_DB) ALIC_NETLIST=$(VIEWS)/alic.v \
+	  ALIC_SPARE_USED=$(SPARE_USED) \
 	  openroad -python -no_init -no_splash -exit flow/check_spares.py
 
 clean:
