@@ -379,7 +379,7 @@ Register map
      - RO, W1C
      - Bit 0 ``APPLIED``, the enable in force (read only). Sticky bits, each
        cleared by writing 1: bit 1 ``ORDER``, bit 2 ``RELEASED``, bit 3
-       ``MAP_ORDER``. Reset 0
+       ``MAP_ORDER``, bit 4 ``SATURATED`` (from release 1.2). Reset 0
    * - 0x802
      - ``TIMING``
      - RO
@@ -392,6 +392,16 @@ Register map
      - ``US_COUNT``
      - RO
      - Upstream symbols started since the core reset, modulo 2^32
+
+``SATURATED`` is set in the cycle after a beat leaves the subcarrier FIFO for
+the output queue with its I or Q result saturated, that is, when the
+difference of the beat and its rounded leakage does not fit in 16 bits and
+the result is forced to 0x7FFF or 0x8000. A result that equals 0x7FFF or
+0x8000 without such an overflow does not set it. With cancellation off the
+leakage is zero, so no beat sets it. As for the other sticky bits, a write
+to ``STATUS`` with bit 4 set clears it unless a saturated beat leaves the
+FIFO in the cycle of that write, in which case the bit stays set. A core
+reset clears it.
 
 Reading any other address returns 0 with the error flag. Writing any other
 address, or a read-only register, has no effect and returns the error flag.
@@ -443,6 +453,9 @@ Outcomes where requests meet
      - The beat starts a new group, ``ORDER`` set, the beat is processed
    * - Upstream index not above the previous one
      - The point is dropped, ``MAP_ORDER`` set
+   * - ``STATUS`` write with bit 4 set against a saturated beat leaving the
+       subcarrier FIFO in the same cycle
+     - ``SATURATED`` stays set
 
 Resets
 ------
