@@ -40,8 +40,9 @@ if [ $# -gt 0 ]; then
   variants=("$*")
 fi
 
-# Name the output after the RTL folder
-out=build/four_state/runs/$(basename "$rtl_dir")
+# Name the output after the RTL folder's path in the project
+relative=$(realpath -ms --relative-to="$root" "$rtl_dir")
+out=build/four_state/runs/${relative//\//_}
 rm -rf "$out"
 mkdir -p "$out/kit"
 echo "four_state: RTL from $rtl_dir, ${#rtl_files[@]} files, output in $out"
