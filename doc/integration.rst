@@ -478,7 +478,9 @@ A cluster's cells are named ``spare_NN_ROLE``, for example ``spare_07_nand2``
 or ``spare_07_flop``. To use a logic spare, you take the inputs that the fix
 needs off the cluster's tie net ``spare_NN_logic_low`` and connect them to
 the fix's nets, and connect the open output to the net that it must drive.
-Inputs that the fix does not use stay tied. The logic spares and their tie
+Connect every input of a spare that you use, if need be by giving one net to
+two inputs (release 1.2 does so on an ``AO22x1`` used as an OR), because the
+spare check takes a tied input of a used spare for a fault. The logic spares and their tie
 net are dont_touch, so clear that flag on the cells and nets that you edit
 (``setDoNotTouch 0`` in OpenROAD) before you change their connections.
 
@@ -501,9 +503,18 @@ what makes the change metal-only), ``ports``, ``pins``, ``outline`` and
 ``clock_tree``. Every other check must pass as for the release, with
 ``files.synth`` set to the synthesis of the fixed RTL so that equivalence
 proves the fix. The scan flush (``make scan-flush``) must pass with the
-release's chain list. The spare check (``make spare-check``) then names each
-spare that the fix used, because its inputs are no longer tied, so list
-those in the fix's record.
+release's chain list. List the spares that the fix uses in a file of its
+own and give it to the spare check (``make spare-check
+SPARE_USED=FILE``). The check then holds those spares to their planned
+place, master and clock, with every input off the tie and every output
+loaded, and the other spares to the release's rules. Without the list it
+fails on every spare that the fix used.
+
+Release 1.2 is such a fix. Its scripts are in eco/: the patch of the RTL,
+model and testbench, the spares it uses (``eco/saturated_spares.txt``), the
+net tracing, the netlist edit and the hash of release 1.1's base layers.
+``make eco-signoff`` builds and signs it off, and runs/eco_saturated.rst
+records every pin that it moved.
 
 Power
 -----
