@@ -22,7 +22,7 @@ BASE_HASH = "eco/base_layers.sha256"
 
 # Files the stage reads besides the base database
 STAGE_FILES = [
-    "eco/saturated.tcl", "eco/trace_nets.py", "eco/base_layers.py", BASE_HASH, SPARES,
+    "eco/saturated.tcl", "eco/route.tcl", "eco/trace_nets.py", "eco/base_layers.py", BASE_HASH, SPARES,
     "flow/eco_route.tcl", "flow/eco_common.tcl", "flow/layout_image.py", "flow/config.mk",
 ]
 FINAL_TARGETS = ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc", "do-6_report", "do-gds"]
@@ -73,10 +73,14 @@ def layout(flow):
                           f"ALIC_ECO_NETS={nets}", f"ALIC_ECO_SPARES={SPARES}"], "run_eco_saturated.log")
     radii = flow.variables(["ALIC_ECO_RIP_RADII"])["ALIC_ECO_RIP_RADII"].split()
     for attempt, radius in enumerate(radii, 1):
-        command = flow.make + ["run", "RUN_SCRIPT=flow/eco_route.tcl", f"RUN_LOG_NAME_STEM=5_4_eco_route_{attempt}",
-                               f"ALIC_ECO_RIP_RADIUS={radius}", "ALIC_ECO_OUTPUT=5_route"]
+        command = flow.make + ["run", "RUN_SCRIPT=eco/route.tcl", f"RUN_LOG_NAME_STEM=5_4_eco_route_{attempt}",
+                               f"ALIC_ECO_RIP_RADIUS={radius}", "ALIC_ECO_OUTPUT=5_4_eco_extracted"]
         if flow.run(command, f"run_eco_route_{attempt}.log", stop=attempt == len(radii)):
             break
+
+    # Take the routed database from before the route step's extraction
+    shutil.copyfile(os.path.join(RESULTS, "5_4_eco_routed.odb"), os.path.join(RESULTS, "5_route.odb"))
+    shutil.copyfile(os.path.join(RESULTS, "5_4_eco_edit.sdc"), os.path.join(RESULTS, "5_route.sdc"))
 
     # Fill, extract, stream out and draw, as the base's final stage does
     flow.run(flow.make + FINAL_TARGETS, "run_final.log")
