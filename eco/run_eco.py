@@ -88,7 +88,8 @@ def route_rounds(flow):
         if round_number == ROUTING_ROUNDS:
             sys.exit(f"run_eco: FAIL {len(new)} new markers left after {ROUTING_ROUNDS} routing checks")
         with open(os.path.join(RESULTS, "5_4_eco_check.txt"), "w") as file:
-            file.write("".join(f"{name}\n" for name in nets))
+            file.write("".join(f"net {name}\n" for name in nets))
+            file.write("".join(f"box {marker[1]}\n" for marker in new))
         flow.run(flow.make + ["run", "RUN_SCRIPT=eco/reroute.tcl", f"RUN_LOG_NAME_STEM=5_4_eco_reroute_{round_number}"],
                  f"run_eco_reroute_{round_number}.log")
         flow.run(flow.make + ["run", "RUN_SCRIPT=eco/route.tcl", f"RUN_LOG_NAME_STEM=5_4_eco_route_round_{round_number}",
