@@ -7,7 +7,7 @@ RESULTS = build/flow/results/asap7/alic/base
 
 .PHONY: test model cases bench function four-state synth floorplan global-place spares place scan cts grt route eco final \
         early floorplan-check signoff signoff-base signoff-run scan-flush clock-tree layout-check views integration-check \
-        eco-copy eco-function eco-four-state eco-synth eco-final eco-views eco-signoff eco-signoff-run eco-base-layers \
+        eco-copy eco-function eco-four-state eco-synth eco-final eco-views eco-signoff eco-signoff-run eco-base-layers eco-paths \
         stall-broadcast spare-check clean
 
 # Continuous integration
@@ -75,6 +75,7 @@ eco-signoff: eco-final
 	$(MAKE) eco-views || status=1; \
 	$(MAKE) eco-signoff-run || status=1; \
 	$(MAKE) eco-base-layers || status=1; \
+	$(MAKE) eco-paths || status=1; \
 	$(MAKE) eco-four-state || status=1; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_BUILD=build/scan_flush_$(ECO) || status=1; \
 	$(MAKE) clock-tree CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
@@ -88,6 +89,15 @@ eco-signoff: eco-final
 eco-signoff-run:
 	mkdir -p build
 	flock build/signoff.lock $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/alic_$(ECO)
+
+# Worst setup and hold paths through each net that the change made, at SS and FF
+eco-paths:
+	for corner in slow fast; do \
+	  eval "$$($(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
+	    print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p')"; \
+	  ALIC_CHECK_DB=$(ECO_RESULTS)/6_final.odb ALIC_SPEF=$(ECO_RESULTS)/6_final.spef ALIC_CORNER=$$corner \
+	    ALIC_REPORT=$(ECO_REPORTS)/eco_paths_$$corner.txt openroad -exit -no_init -threads 4 eco/report_paths.tcl || exit 1; \
+	done
 
 # Every instance's name, master, place and orientation equal to release 1.1's, on the change's layout
 eco-base-layers:
@@ -107,7 +117,7 @@ floorplan-check: spares
 	$(PYTHON) flow/run_stage.py check --on 3_3_place_gp.odb
 
 # Release 1.1 and the release 1.2 change side by side, each signed off with the project's own checks
-signoff: final
+signoff: eco-synth final
 	$(MAKE) -k -j2 --output-sync=recurse signoff-base eco-signoff
 
 # Hand-off views, the whole sign-off from the routed database, then the project's own checks

@@ -22,10 +22,9 @@ BASE_HASH = "eco/base_layers.sha256"
 
 # Files the stage reads besides the base database
 STAGE_FILES = [
-    "eco/saturated.tcl", "eco/route.tcl", "eco/check_routing.tcl", "eco/reroute.tcl", "eco/trace_nets.py", "eco/base_layers.py", BASE_HASH, SPARES,
+    "eco/saturated.tcl", "eco/route.tcl", "eco/trace_nets.py", "eco/base_layers.py", BASE_HASH, SPARES,
     "flow/eco_route.tcl", "flow/eco_common.tcl", "flow/layout_image.py", "flow/config.mk",
 ]
-ROUTING_ROUNDS = 4
 FINAL_TARGETS = ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc", "do-6_report", "do-gds"]
 
 
@@ -53,50 +52,6 @@ def stage_key():
     return digest.hexdigest()
 
 
-def check_routing(flow, database, tag):
-    # Markers as (type, box and layer, nets), from the router's rule check of one database
-    report = os.path.join(REPORTS, f"5_4_eco_check_{tag}.rpt")
-    os.environ["ALIC_CHECK_DB"] = database
-    os.environ["ALIC_CHECK_REPORT"] = report
-    flow.run(["openroad", "-exit", "-no_init", "-threads", "7", "eco/check_routing.tcl"], f"run_eco_check_{tag}.log")
-    markers = []
-    with open(report) as file:
-        for line in file:
-            line = line.strip()
-            if line.startswith("violation type:"):
-                markers.append([line.split(":", 1)[1].strip(), "", ()])
-            elif line.startswith("srcs:"):
-                markers[-1][2] = tuple(sorted(word[4:] for word in line.split()[1:] if word.startswith("net:")))
-            elif line.startswith("bbox") and markers:
-                markers[-1][1] = line.split("=", 1)[1].strip()
-            elif line:
-                sys.exit(f"run_eco: FAIL unparsed line in {report}: {line}")
-    return [tuple(marker) for marker in markers]
-
-
-def route_rounds(flow):
-    # Check the routed block, and route the nets of every marker that the base lacks again
-    base_markers = check_routing(flow, os.path.join(BASE, "6_final.odb"), "base")
-    for round_number in range(1, ROUTING_ROUNDS + 1):
-        markers = check_routing(flow, os.path.join(RESULTS, "5_4_eco_routed.odb"), f"round_{round_number}")
-        new = [marker for marker in markers if marker not in base_markers]
-        nets = sorted({name for marker in new for name in marker[2]})
-        say(f"routing check {round_number}: {len(markers)} markers, {len(base_markers)} on the base, "
-            f"{len(new)} new on {len(nets)} nets {' '.join(nets)}")
-        if not new:
-            break
-        if round_number == ROUTING_ROUNDS:
-            sys.exit(f"run_eco: FAIL {len(new)} new markers left after {ROUTING_ROUNDS} routing checks")
-        with open(os.path.join(RESULTS, "5_4_eco_check.txt"), "w") as file:
-            file.write("".join(f"net {name}\n" for name in nets))
-            file.write("".join(f"box {marker[1]}\n" for marker in new))
-        flow.run(flow.make + ["run", "RUN_SCRIPT=eco/reroute.tcl", f"RUN_LOG_NAME_STEM=5_4_eco_reroute_{round_number}"],
-                 f"run_eco_reroute_{round_number}.log")
-        flow.run(flow.make + ["run", "RUN_SCRIPT=eco/route.tcl", f"RUN_LOG_NAME_STEM=5_4_eco_route_round_{round_number}",
-                              "ALIC_ECO_RIP_RADIUS=0", "ALIC_ECO_OUTPUT=5_4_eco_extracted"],
-                 f"run_eco_route_round_{round_number}.log")
-
-
 def layout(flow):
     os.makedirs(RESULTS, exist_ok=True)
     os.makedirs(REPORTS, exist_ok=True)
@@ -122,8 +77,6 @@ def layout(flow):
                                f"ALIC_ECO_RIP_RADIUS={radius}", "ALIC_ECO_OUTPUT=5_4_eco_extracted"]
         if flow.run(command, f"run_eco_route_{attempt}.log", stop=attempt == len(radii)):
             break
-
-    route_rounds(flow)
 
     # Take the routed database from before the route step's extraction
     shutil.copyfile(os.path.join(RESULTS, "5_4_eco_routed.odb"), os.path.join(RESULTS, "5_route.odb"))

@@ -413,6 +413,39 @@ supply straps.
      - 0 (router), 0 judged (KLayout)
      - 6,304
      - 120 from the clean checkout to the views
+   * - 27
+     - Release 1.2 change on run 26's routed database (commit 84d8625 with
+       the patch of 110fdca): twelve spares connected, the route step's own
+       result after its extraction
+     - change GDS, sign-off FAIL (routing, drc, lvs)
+     - +8.4
+     - 0
+     - +10.1
+     - 0
+     - 0 (router), 15,613 Min_Area on M2 and more (sign-off)
+     - 6,304
+     - 16 to route, 17 for the change's sign-off
+   * - 28
+     - Commit 94c0187: the route step's database from before its extraction
+     - change GDS, sign-off FAIL (routing, drc)
+     - +8.4
+     - 0
+     - +10.1
+     - 0
+     - 0 (router), 23 end-of-line and corner spacing (sign-off)
+     - 6,304
+     - 19 to the GDS, 17 for the change's sign-off
+   * - 29
+     - Commit 2641a02: routing rounds on the marked nets alone, on run 28's
+       routed change
+     - change routing stopped
+     - 
+     - 
+     - 
+     - 
+     - new router markers 27, 9, 4, 3 after four checks
+     - 
+     - 45
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its

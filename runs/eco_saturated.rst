@@ -1,0 +1,242 @@
+Release 1.2 netlist edit: STATUS.SATURATED with spare cells
+==========================================================
+
+The change is built by ``eco/run_eco.py`` on release 1.1's routed database
+(``build/flow/results/asap7/alic/base/6_final.odb``). It first compares the
+base's layers with the hash in ``eco/base_layers.sha256`` and stops on a
+difference. ``eco/trace_nets.py`` then finds the nets to connect to by
+simulating the base netlist: every flop output is a free variable, set at
+random (8,192 vectors, a one-hot state and ``STATUS`` among the likely
+addresses), and a net is taken when its value equals the RTL function, or
+its inverse, on every vector where that function matters. The edit step
+``eco/saturated.tcl`` connects the spares and names every pin it moves. The
+flow's ECO route step (``flow/eco_route.tcl``) routes the touched nets with
+every other net held, and the base's final targets fill, extract and stream
+out the result.
+
+Traced nets
+-----------
+
+Synthesis kept an overflow select of its own for each channel, so no XOR
+was needed (E5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - Function
+     - Net
+     - Polarity
+     - Driver
+   * - I overflow (``difference[16] != difference[15]``)
+     - ``_19967_``
+     - inverted
+     - ``_42508_`` NOR2x1 at (192.2, 22.1)
+   * - Q overflow
+     - ``_19830_``
+     - inverted
+     - ``_42354_`` NOR2x1 at (187.3, 10.0)
+   * - FIFO pop
+     - ``net1628``
+     - true
+     - ``place1629`` BUFx3, 13.0 um from ``spare_17_aoi22``
+   * - ``core_reset``
+     - ``net2004``
+     - true
+     - ``place2005`` BUFx5, the nearest true copy, 56.2 um away
+   * - ``STATUS`` write strobe (``status_clear``)
+     - ``_33607_``
+     - true
+     - ``_58766_`` AND2x2
+   * - ``command_address == STATUS``
+     - ``_22794_``
+     - true
+     - ``_46113_`` AND4x1
+   * - ``command_value[4]``
+     - ``_05116_``
+     - inverted
+     - the register's ``QN``
+   * - ``command_is_read``
+     - ``table_write``
+     - inverted
+     - the register's ``QN``
+   * - Not the ``TABLE`` state
+     - ``_05139_``
+     - true
+     - ``state[1]``'s ``QN``; the one-hot bit that ``response_load`` reads
+       besides ``EXECUTE``
+   * - Read value bit 4 ahead of ``response_value[4]``
+     - ``_06969_``
+     - true
+     - ``_46107_``
+
+Spares used
+-----------
+
+Twelve spares of four clusters carry the change. The list is
+``eco/saturated_spares.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 35 35
+
+   * - Cluster
+     - Cell
+     - Inputs
+     - Output
+   * - spare_17
+     - ``spare_17_nand2``
+     - A ``_19967_``, B ``_19830_``
+     - ``saturated_overflow`` (I or Q overflowed)
+   * - spare_17
+     - ``spare_17_aoi22``
+     - A1 ``net1628``, A2 ``saturated_overflow``, B1 ``saturated``, B2 ``saturated_keep``
+     - ``saturated_hold_n``
+   * - spare_17
+     - ``spare_17_nor2``
+     - A ``net2004``, B ``saturated_hold_n``
+     - ``saturated_next``
+   * - spare_17
+     - ``spare_17_flop``
+     - D ``saturated_next`` (SI, SE and CLK as at release 1.1)
+     - QN ``scan_q_spare_17_flop``, its scan load kept
+   * - spare_17
+     - ``spare_17_inv_0``
+     - A ``scan_q_spare_17_flop``
+     - ``saturated``
+   * - spare_07
+     - ``spare_07_inv_0``
+     - A ``_05116_``
+     - ``saturated_clear_value``
+   * - spare_09
+     - ``spare_09_nand2``
+     - A ``_33607_``, B ``saturated_clear_value``
+     - ``saturated_keep_near`` (low when the write clears bit 4)
+   * - spare_11
+     - ``spare_11_buf_1`` (BUFx4f)
+     - A ``saturated_keep_near``
+     - ``saturated_keep``
+   * - spare_11
+     - ``spare_11_buf_0`` (BUFx2)
+     - A ``saturated``
+     - ``saturated_far``
+   * - spare_07
+     - ``spare_07_nand2``
+     - A ``_22794_``, B ``_05139_``
+     - ``saturated_status_table_n``
+   * - spare_07
+     - ``spare_07_nor2``
+     - A ``saturated_status_table_n``, B ``table_write``
+     - ``saturated_status_read``
+   * - spare_07
+     - ``spare_07_ao22``
+     - A1 ``saturated_far``, A2 ``saturated_status_read``, B1 and B2 ``_06969_``
+     - ``saturated_response_value_4``, which now drives ``response_value[4]``'s D
+
+The flop's D is ``~core_reset & (pop & overflow | saturated & ~(status_clear
+& command_value[4]))``, which is the patched RTL's next state. The read
+value's bit 4 is the old value ORed with ``saturated`` for a read of
+``STATUS`` outside the ``TABLE`` state. A read of ``STATUS`` gives 0 in that
+bit at release 1.1, so the OR returns ``SATURATED``. The ``TABLE`` term keeps
+the response register's D equal to the RTL's in every state, including the
+unreachable ones, so that the equivalence check needs no invariant.
+
+The two long nets start at registers. ``saturated`` runs from
+``spare_17_inv_0`` (133.9, 22.4) to ``spare_07_ao22`` (about 40, 14), and the
+clear term from ``spare_09_nand2`` (about 67, 15) to ``spare_17_aoi22``. Each
+is repeated once at ``spare_11`` (92.7, 14.6), halfway, because both start
+at x1 or x2 cells.
+
+Run 27: the route step's extraction reorders every wire
+-------------------------------------------------------
+
+The first build of the change (flow run 27) used the route step's own result,
+which it writes after its extraction. The change's sign-off then passed
+equivalence, frozen, bench, gate simulation, rtl, mutants, coverage, slack
+and goals, and failed the wiring::
+
+   FAIL  lvs     fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS:
+                 on M2 at 56.994 15.543 um, on M2 at 142.494 24.417 um, ...
+   FAIL  routing fail rules/Min_Area/M2: 15613 in .../routing/violations.txt: _00041_ at 79.497 16.785 um, ...
+                 note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   FAIL  drc     fail rule/V1.M2.EN.2: 13469 of 'enclosure of V1 by M2 on one side : 5nm' ...
+
+The extractor orders the wires of every net, held or not, into long paths
+before the step writes the database. The router's patch rectangles are lost
+on the way (the base wrote ``net6074`` with a ``RECT ( -23 -9 0 9 )`` on M2,
+the change without), and five paths end in a 3 nm segment with no
+extension, which KLayout's DEF reader joins to its neighbour, so that the
+segment is missing from the GDS::
+
+   Warning: Joining path (or parts of it) because of short-edged begin or end segments
+            (layer M2 (20/0), first point 142713,96543) (line=356081, cell=, file=6_final.def)
+
+The release 1.1 flow never met this, because its ECO stage had nothing to
+repair and copied the routed database. ``eco/route.tcl`` now runs the same
+route step unchanged and saves the database when the step checks its
+placement, after routing, fill and the supply connections and before the
+extraction. ``eco/run_eco.py`` continues from that database (flow run 28).
+
+The run's other findings held: the frozen check passed with no cell added,
+removed, moved or resized, equivalence proved the patched RTL's synthesis
+against the edited netlist, and every project check passed on its layout.
+
+Run 28: end-of-line and corner spacing against held wires
+---------------------------------------------------------
+
+With the database taken ahead of the extraction (flow run 28), every net
+that the route step held kept its wires, patches included, and the GDS held
+every shape: the change's sign-off passed lvs and 28 checks in all. It
+failed routing with 23 markers and drc with three, all at new wires::
+
+   FAIL  routing fail rules/Lef58EolKeepOut/M4: 6 in .../routing/violations.txt:
+                 _22794_ and net2194 at 47.417 17.088 um, ...
+                 fail rules/Corner_Spacing/M2: 5 in .../routing/violations.txt:
+                 _22581_ and _22582_ at 30.181 15.525 um, ...
+   FAIL  drc     fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (128.80, 13.63)
+                 fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (145.47, 14.51), (145.50, 14.51)
+
+The route step holds every other net as special wiring. The router keeps
+its new wires off those shapes, but does not apply the technology LEF's
+end-of-line keep-out and corner spacing rules against them, so a rerouted
+net could end 10 to 20 nm too close to a held one. Its own marker count
+was 0.
+
+The router's rule check (``drt::check_drc``) over the whole die finds 328
+markers on release 1.1's routed block, which sign-off does not count (it
+reads the layout back from DEF in tiles). On run 28's routed change it found
+336, of which 27 are not on the base, and those 27 cover every location
+that sign-off reported. ``eco/run_eco.py`` now runs that check on the base
+and on each routing result, frees the nets of every marker that the base
+lacks (``eco/reroute.tcl``) and routes them again with the same route step,
+up to four rounds.
+
+Runs 29 and 30: routing rounds do not converge
+----------------------------------------------
+
+Run 29 checked each result against the base with the router's rule check
+and routed the nets of the new markers again, with every other net held as
+before. The new markers went from 27 to 9, 4 and 3 over four checks, and
+some nets (``_22581_``, ``_25406_``, ``_26384_`` and ``net2328``) came back in
+every round. Run 30 freed, with the marked nets, every held net within 1 um
+of a marker (634 nets in the first round). The second check found 29 new
+markers on 50 nets, more than the first, so the run was stopped. Both
+rounds keep the held nets as special wiring, so every edge between a
+rerouted and a held wire stays open to the same fault.
+
+Run 31: only the changed nets have guides
+-----------------------------------------
+
+``eco/route.tcl`` now clears the global-route guides of every net but the
+changed ones, and runs the detailed router on the edited database with all
+other wiring left regular. The router then routes the 27 changed nets alone,
+reads every other wire as routed shapes under all of the technology LEF's
+rules, and mends a marker by moving wires near it::
+
+   [INFO DRT-0184] Done with 188 vertical wires in 8 frboxes and 133 horizontal wires in 4 frboxes.
+   [INFO DRT-0199]   Number of violations = 152.
+   [INFO DRT-0199]   Number of violations = 14.
+
+The block is written straight after routing, before any extraction, and
+``eco/run_eco.py`` stops when the router's rule check finds any marker that
+release 1.1's routed block lacks.

@@ -9,6 +9,12 @@ block `alic` is hardened flat on ASAP7 at 1.125 GHz (889 ps) with six SRAM
 macros, eight multiply-accumulate lanes, a global stall and a control ring
 node on its own 100 MHz clock.
 
+Release 1.2 adds one sticky status bit, `STATUS.SATURATED`, which shows
+that the subtract stage clipped a subcarrier. It is made as a change of the
+metal and via layers of release 1.1 alone, with twelve of its spare cells,
+and is signed off with a configuration of its own against release 1.1's
+routed database (section Release 1.2 below).
+
 ![Routed alic, flow run 26, the release run of release 1.1](runs/final.png)
 
 The picture shows the routed block of flow run 26: the descriptor SRAM at the
@@ -139,6 +145,42 @@ routed database, and `make signoff` does so from a clean checkout.
 with these views, how to read the timing and early views, and how to make a
 late fix with the spare cells.
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with `STATUS` bit 4 `SATURATED` (*Interface*,
+section Register map; *Specification*, section Release 1.2). The bit is set
+when a beat leaves the subcarrier FIFO with its I or Q difference saturated,
+is cleared by writing 1 or by a core reset, and lets software see that a
+kernel table at the wrong scale or an overshooting leakage estimate clipped
+subcarriers. The change came after the RTL freeze and is made in the metal
+and via layers of release 1.1 alone:
+
+- rtl/, the constraints, the flow and signoff/alic.toml stay as at release
+  1.1, so `make` rebuilds release 1.1's routed database, and release 1.1
+  still signs off on it.
+- eco/saturated.patch changes the RTL, the model, the testbench and its
+  cases. `make eco-copy` applies it to a copy under build/eco/saturated and
+  writes that copy's design file (eco/write_design.py), so the change's
+  bench, coverage, mutants, gate simulation and rtl check judge the patched
+  sources.
+- `make eco-final` (eco/run_eco.py) checks that the rebuilt base has
+  release 1.1's base layers (eco/base_layers.sha256), traces the nets to
+  connect to in the base netlist (eco/trace_nets.py), connects twelve spare
+  cells (eco/saturated.tcl, list in eco/saturated_spares.txt), routes the
+  changed nets with every other net held (the flow's ECO route step, through
+  eco/route.tcl, which keeps the database from before the step's
+  extraction), and runs the base's fill, extraction and GDS steps.
+- signoff/alic_saturated.toml includes the same locked limits, names the
+  copy's design file and the synthesis of the patched copy (so that equiv
+  proves the change), and holds the change to release 1.1's routed database
+  with `[frozen]` (base layers, ports, pins, pin order, outline and clock
+  tree) and its own goals of no cell added, removed, moved or resized.
+- `make signoff` builds and signs off release 1.1 and the change side by
+  side, with the project's checks on both.
+
+runs/eco_saturated.rst records every spare used, with its pins and nets, the
+traced nets and the routing runs of the change.
+
 ## Using it
 
 The project needs the installed `signoff` command (the project's sign-off),
@@ -146,6 +188,7 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus
 Verilog, KLayout and Python 3 with PyYAML.
 
     make test            # CI: model, cases, bench, mutants, coverage, four-state check,
+                         # the same for release 1.2's patched copy,
                          # flow to global placement, early sign-off, floorplan check
     make function        # bench, mutants and coverage only
     make final           # flow to the routed, repaired, filled and streamed block
@@ -153,6 +196,9 @@ Verilog, KLayout and Python 3 with PyYAML.
     make views           # hand-off views in build/views and the integration check
     make stall-broadcast # stall tree and tap broadcast at SS, with no exception on them
     make spare-check     # every planned spare cell in the routed database and the netlist
+    make eco-function    # release 1.2: bench, mutants and coverage of the patched copy
+    make eco-final       # release 1.2: the change on the base's routed database, to its GDS
+    make eco-signoff     # release 1.2: its views, its sign-off and the project's checks on it
 
 `build/` holds every result and can be a link to a cache folder. Flow stages
 rerun when the content of their inputs changes (flow/run_stage.py keeps a
@@ -252,8 +298,10 @@ Other weaknesses found so far:
   SS (flow run 23). The early views carry that spread, and the RTL was left
   as it is.
 - The spare check judges a spare cell by its name, master, place and ties.
-  After a late fix it names each spare that the fix used, so it then fails by
-  design (*Integration*, section Late fixes).
+  A late fix must give it the list of the spares that it used
+  (`SPARE_USED`, release 1.2's eco/saturated_spares.txt); without the list it
+  fails on each of them, as it did on release 1.2 with 34 problems. The
+  check traces a spare flop's clock through any single-input cell.
 - The ECO stage repairs on the flow's own extraction, not on the sign-off's
   figures, and only where a corner's slack is below 0 ps. Its repair has no
   parasitics for the nets that it edits, and its route step also moves the
@@ -270,10 +318,12 @@ Other weaknesses found so far:
   stage's hold repair at the input. The FFT inputs' minimum input delay is 0
   at the mean clock arrival (constraints/alic_func.sdc, and *Integration*,
   section Port timing), while the port registers capture on their own late
-  clock with derate, uncertainty and the 15 ps repair margin. At FF the
-  input register `u_group.input_register.g_chunk[2].bits[32]` captures
-  45.8 ps after that reference, and the chain keeps it at +30.3 ps of hold.
-  A faster speed grade would look here first.
+  clock with derate, uncertainty and the 15 ps repair margin. A
+  single-corner OpenROAD run at FF on run 26's database, not the sign-off,
+  put the input register `u_group.input_register.g_chunk[2].bits[32]`
+  45.8 ps after its reference, held at +30.3 ps by the chain. That run
+  picked another reference register than the sign-off, so both figures are
+  approximate. A faster speed grade would look here first.
 
 ## Layout of the repository
 
