@@ -325,6 +325,21 @@ long nets between ``spare_17`` and ``spare_07``. No slack figures of the
 existing subtract path were at hand, so the timing of the event term that
 taps it is left to the change's sign-off.
 
+The change's sign-off on flow run 28 covered the findings as follows. E1:
+gate simulation of the edited netlist passed all twelve runs of the patched
+bench, and equivalence proved every register's next state against the
+patched RTL's synthesis. E2: bench, coverage, mutants, gate simulation and
+the rtl check ran on the patched copy and passed. E3: the spare check passed
+with eco/saturated_spares.txt, and failed without it (34 problems) and with
+``spare_11_buf_0`` left out (3 problems). E4: the hash check passed on the
+rebuilt base and on the change's layout, and failed on a copy of the
+release database with one buffer moved by one site. E5: both overflow
+selects existed in the base netlist (``_19967_`` and ``_19830_``, each the
+inverse of its channel's overflow), so no XOR2x1 was used. The worst new
+paths had +105.6 ps of setup at SS and +36.6 ps of hold at FF. Routing and
+drc of the change failed on faults that the review did not foresee, in the
+flow's route step (runs/eco_saturated.rst).
+
 Surviving mutants
 -----------------
 

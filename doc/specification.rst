@@ -795,9 +795,13 @@ built at the output stage's cluster ``spare_17``, whose flop
 ``spare_17_flop`` is already a leaf of the ``core_clk`` tree and a member of
 a scan chain. ``SDFHx1`` has only ``QN``, and the flop holds the true value,
 so a spare inverter on ``QN`` gives ``SATURATED`` and drives both the hold
-term and the net to the control unit. The clear from the ``STATUS`` write
-and the read value are formed at the control unit's cluster ``spare_07``.
-Spare buffers of the clusters between them repeat the two long nets.
+term and the net to the control unit. The read value's bit 4 and the
+inverted ``command_value[4]`` are formed at the control unit's cluster
+``spare_07``. The clear term comes from the ``NAND2x1`` of ``spare_09``, on
+the way, and the buffers of ``spare_11``, halfway, repeat the two long nets,
+which start at x1 and x2 cells. The read term includes "not in the
+``TABLE`` state", so that the response register's next state equals the
+RTL's in every state and the equivalence check needs no invariant.
 
 Release 1.1's RTL, flow and sign-off configuration stay as they are. The
 change is kept as a patch, eco/saturated.patch, which ``make eco-copy``

@@ -227,16 +227,43 @@ rerouted and a held wire stays open to the same fault.
 Run 31: only the changed nets have guides
 -----------------------------------------
 
-``eco/route.tcl`` now clears the global-route guides of every net but the
-changed ones, and runs the detailed router on the edited database with all
-other wiring left regular. The router then routes the 27 changed nets alone,
-reads every other wire as routed shapes under all of the technology LEF's
-rules, and mends a marker by moving wires near it::
+Run 31 cleared the global-route guides of every net but the 27 changed ones
+and ran the detailed router on the edited database with all other wiring
+left regular, so that the router read every other wire as routed shapes
+under all of the technology LEF's rules. The script read the edit step's
+database in the flow's environment (``make ... run RUN_SCRIPT=...`` with
+``FLOW_VARIANT=saturated``) and ran::
+
+   load_design 5_4_eco_edit.odb 5_4_eco_edit.sdc
+   # every net outside the reroute list of 5_4_eco_edit.txt
+   $net clearGuides
+   # every iterm and access point, as flow/eco_route.tcl does
+   $iterm clearPrefAccessPoints
+   odb::dbAccessPoint_destroy $access_point
+   detailed_route -output_drc DRC_REPORT -droute_end_iter 20 -verbose 1
+   write_db ROUTED_DATABASE
+
+It routed the 27 nets alone::
 
    [INFO DRT-0184] Done with 188 vertical wires in 8 frboxes and 133 horizontal wires in 4 frboxes.
    [INFO DRT-0199]   Number of violations = 152.
    [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 8.
 
-The block is written straight after routing, before any extraction, and
-``eco/run_eco.py`` stops when the router's rule check finds any marker that
-release 1.1's routed block lacks.
+It swept the whole die in every iteration, took 43 minutes, and stopped at
+8 markers. Against the base, 5 were new, among them a short on M2 between
+``saturated_next`` and ``_02307_`` at the ``D`` pin of ``spare_17_flop``::
+
+   run_eco:   new marker Lef58EolKeepOut (137.9810, 51.4560) - (138.0130, 51.4800) on Layer M4 on net1669 net1911
+   run_eco:   new marker Short (135.5710, 22.6260) - (135.6350, 22.6440) on Layer M2 on _02307_ saturated_next
+
+Where the change stands
+-----------------------
+
+Three routing attempts after run 28 missed, so the change is built as in
+run 28: the flow's ECO route step, with the database taken ahead of the
+step's extraction. Its routing and drc items (23 markers at sign-off, and
+the same faults in the deck) stand on the pending list with this cause. The
+next attempt should hold the other nets without making them special, so
+that the router applies every rule at the edge between new and held wires,
+or limit the router's sweep to the changed region.

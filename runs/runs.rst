@@ -446,6 +446,28 @@ supply straps.
      - new router markers 27, 9, 4, 3 after four checks
      - 
      - 45
+   * - 30
+     - Commit 24e4b96: routing rounds on the marked nets and every held net
+       within 1 um of a marker, from the edit
+     - change routing stopped
+     - 
+     - 
+     - 
+     - 
+     - new router markers 27, then 29 on 50 nets
+     - 
+     - 50
+   * - 31
+     - Guides on the 27 changed nets alone, every other wire regular, from
+       the edit (script in the run record)
+     - change routing
+     - 
+     - 
+     - 
+     - 
+     - 8 router markers, 5 not on the base (a short among them)
+     - 
+     - 43 to route
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its

@@ -39,6 +39,11 @@ The run records follow in later commits.
 Release 1.0 stays buildable from its commit. Its figures are in runs/runs.rst
 (run 23) and in the README of that commit.
 
+Release 1.2 has no release run yet and is not signed off: the change's
+sign-off fails its routing and drc items, which stand on the pending list
+(section Release 1.2). Release 1.1 is still the signed-off release, and its
+commit, figures and configuration (signoff/alic.toml) are unchanged.
+
 ## Targets and results
 
 The block is signed off. One `make signoff SIGNOFF_FLAGS="--record -j 7"`
@@ -104,11 +109,18 @@ Closed (SIGNOFF PASS on run 26, from one `make signoff`):
   hold at the chip, and the integration check of hold at every output;
 - the committed views under views/, compared with every rebuild;
 - the ECO stage (edit and route steps, proved on run 21's database in run 22);
+- for release 1.2: the patch of the RTL, model and bench with the new case
+  `saturated`, the copy and its design file, the net tracing, the netlist
+  edit on twelve spares, the change's configuration with `[frozen]` and its
+  goals, the spare check with the list of used spares, and the hash of
+  release 1.1's base layers;
 - every sign-off check, and the project's clock-tree, scan flush, layout,
   four-state, stall and broadcast, integration and spare checks.
 
-Open: nothing is on the pending list (`signoff/pending` is empty). The
-weaknesses below stand.
+Open for release 1.2 (signoff/pending): the change's routing (23 markers)
+and drc (3) items, after four routing attempts in runs 28 to 31. Everything
+else of the change passed its sign-off and the project's checks on run 28.
+The weaknesses below stand.
 
 RTL freeze is declared at the RTL of commit f4ff27e. Two changes were made
 since, each with its reason in *Specification* and *Design review*, and none
@@ -181,6 +193,37 @@ and via layers of release 1.1 alone:
 runs/eco_saturated.rst records every spare used, with its pins and nets, the
 traced nets and the routing runs of the change.
 
+The figures below are from the change's sign-off on flow run 28 (commit
+94c0187, whose change is built exactly as at the current commit), with
+`signoff run signoff/alic_saturated.toml -j 7` on the base of flow run 26.
+Its verdict was SIGNOFF FAIL: 28 checks passed, routing and drc failed, and
+record failed because runs/signoff.csv has no row of the change yet (a run
+with `--record` writes one).
+
+| Target | Limit | Measured, run 28 |
+|---|---|---|
+| Cells added, removed, moved, resized (the change's goals) | 0 each | 0, 0, 0, 0 |
+| Frozen: base layers, ports, pins, pin order, outline, clock tree | unchanged from release 1.1's routed database | 0 changes in each; 327 nets rerouted |
+| Base layers against release 1.1 (eco/base_layers.sha256) | equal | equal on the rebuilt base and on the change's layout |
+| Spares used | from the plan, metal only | 12 of 376: five at spare_17, four at spare_07, one at spare_09, two at spare_11 |
+| Equivalence with the patched RTL's synthesis | proved | 6,188 of 6,188 register next states, 102 of 102 outputs |
+| Setup WNS, functional mode | 0 | +8.4 ps at SS (the release 1.1 path `fft_index[0]` to `u_group.setup_group[2]`), +140.1 at TT, +187.5 at FF |
+| Setup WNS, shift mode | 0 | +596.8 ps at SS, +695.7 at TT, +747.0 at FF |
+| Hold WNS, both modes | 0 | +27.6 ps at SS, +17.6 at TT, +10.1 at FF |
+| Worst paths through the change's nets (eco/report_paths.tcl, 6_final.spef) | 0 | setup +105.6 ps at SS (`command_address[9]` to `response_value[4]`), hold +36.6 ps at FF (`command_is_read` to `response_value[4]`) |
+| Bench, gate simulation, coverage on the patched copy | pass, 90% | 12 runs pass on RTL and netlist, 100% lines and branches |
+| Mutants | 85%, 70% in control | 28 of 30, 18 of 20 (the four release 1.1 survivors) |
+| Routing | no marker | 23 markers (end-of-line and corner spacing on M2 and M4), pending |
+| DRC | clean | 3 (M2.S.6, M4.S.2) at the same places, pending |
+| LVS, power, IR drop | clean, 3% | clean, 51.5 mW, 1.03% |
+| Project checks on the change | pass | scan flush (release 1.1 chain list), clock tree (326.9 ps and 69.2 ps at SS), layout, stall and broadcast, spare check with the list, four-state on the copy, integration check on the change's views |
+
+The routing fault is the flow's: its ECO route step holds every other net as
+special wiring, and the router does not apply the end-of-line and corner
+spacing rules of the technology LEF between a new wire and such wiring.
+Three further attempts (runs 29 to 31) missed, as runs/eco_saturated.rst
+describes, so the items stay on the pending list with that cause.
+
 ## Using it
 
 The project needs the installed `signoff` command (the project's sign-off),
@@ -248,6 +291,28 @@ clock-to-output table per output is up to 228.4 ps late for hold at SS on
 `eq_valid` (run record *Output spread*), and the spare check on run 25's
 routed database with `spare_17_nand2` removed and on a netlist without it.
 
+For release 1.2 the same checks run on the change (`make eco-signoff`),
+and two gained a mode or a sibling. The spare check takes the list of the
+spares that a change used (`SPARE_USED`); on run 28's change it passed with
+eco/saturated_spares.txt, and failed without the list (34 problems on the
+twelve used spares) and with `spare_11_buf_0` left out of it (3 problems).
+eco/base_layers.py hashes every instance's name, master, place and
+orientation; it gave release 1.1's hash on runs 25 and 26 and on both
+rebuilt bases and change layouts of runs 27 and 28, and failed on a copy of
+run 26's database with `hold7143` moved by one site. The patched bench
+chains the new case `saturated` onto the run `errors` (`+test=errors,saturated`),
+because the sign-off allows twelve runs. It saturates I alone, Q alone and
+both, up and down, gives exact 0x7FFF and 0x8000 without overflow, clears
+with a write of bit 4 in the cycle of a saturated pop and after it, leaves
+the bit on writes of 0 and of 0xE, and clears it with a core reset in
+mid-traffic, under random stalls. Every existing run checks bit 4 at each
+`STATUS` read against the model. Ten broken copies of the new RTL (the clear
+inverted, the event-wins term dropped, either overflow ignored, exact rails
+counted, the reset removed, the clear taken from bit 3 or from any write,
+the event without the pop, bit 4 read as 0) each failed the bench. Its
+default mutant draw takes no mutant in the new logic; a draw with another
+seed took one (`saturation_event` stuck at 0), which `reset_core` caught.
+
 The testbench (tb/alic_tb.sv) is self-checking against vectors that the
 reference model (model/) writes into tests/cases/. Its twelve runs and what
 each covers are listed in *Design review*. For this release it gained two
@@ -311,6 +376,23 @@ Other weaknesses found so far:
   21's database only (run 22), and never inside a whole `make signoff`.
 - Every figure that involves an SRAM path rests on the typical-only SRAM
   views and is an estimate.
+- Release 1.2's routing: the flow's ECO route step holds the other nets as
+  special wiring, and the router does not apply the end-of-line and corner
+  spacing rules against it (23 markers on run 28). Its result written after
+  its own extraction also lost every patch and five wires of the GDS (run
+  27), so the change takes the database from before that extraction.
+- The patched bench chains cases in one run. Chained without lining both
+  clocks up with their phase at time 0, a second case met "ring command 0
+  taken while the ring domain sees the core reset", so the bench starts each
+  later case where both clocks repeat that phase (every 8,890 ns). Whether
+  the bench or the RTL is at fault there was not analysed.
+- The change's bench case `saturated` pins the cycle of a clearing write
+  against a saturated pop by a calibrated release delay of the equalizer
+  (2 cycles). A change of the command path's latency makes its two timed
+  trials fail, and the delay must then be calibrated again.
+- The change's routing moved the wires of nets within 1 um of the used
+  spares, clock leaves among them: the core_clk insertion at SS read
+  326.9 ps on run 28 against 327.2 ps on run 26.
 - The worst setup path at SS in flow run 26, from `fft_index[0]` to
   `u_group.setup_group[2]` (+8.5 ps), carries five hold buffers (`hold3040`,
   `hold3975`, `hold3041`, `hold3950` and `hold3454`) with 178.5 ps of its
