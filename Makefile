@@ -66,6 +66,7 @@ eco-final: final
 
 eco-views: eco-final
 	flow/write_views.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)
+	$(PYTHON) eco/sort_timing.py $(ECO_VIEWS)/alic_*.lib
 	flow/integration/run.sh $(ECO_VIEWS) $(ECO_RESULTS)/6_final.odb
 
 # Sign-off of the change, then the project's own checks on its layout

@@ -12,8 +12,8 @@ node on its own 100 MHz clock.
 Release 1.2 adds one sticky status bit, `STATUS.SATURATED`, which shows
 that the subtract stage clipped a subcarrier. It is made as a change of the
 metal and via layers of release 1.1 alone, with twelve of its spare cells,
-and is signed off with a configuration of its own against release 1.1's
-routed database (section Release 1.2 below).
+and is judged by a sign-off configuration of its own against release 1.1's
+routed database. It is not signed off yet (section Release 1.2 below).
 
 ![Routed alic, flow run 26, the release run of release 1.1](runs/final.png)
 
@@ -46,7 +46,7 @@ commit, figures and configuration (signoff/alic.toml) are unchanged.
 
 ## Targets and results
 
-The block is signed off. One `make signoff SIGNOFF_FLAGS="--record -j 7"`
+Release 1.1 is signed off. One `make signoff SIGNOFF_FLAGS="--record -j 7"`
 from a clean checkout of commit b510c04 with an empty build/ (flow run 26,
 the release run of release 1.1) rebuilt it from synthesis through the spare
 cells, routing, the ECO stage and the GDS to the views, and gave **SIGNOFF
