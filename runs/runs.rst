@@ -468,6 +468,17 @@ supply straps.
      - 8 router markers, 5 not on the base (a short among them)
      - 
      - 43 to route
+   * - 32
+     - Commit 04d7475 (the change built as in run 28) on run 26's base, with
+       the change's sign-off and checks (``make eco-signoff``)
+     - change GDS, sign-off FAIL (rebuilt, routing, drc, record)
+     - +8.4
+     - 0
+     - +10.1
+     - 0
+     - 0 (router), 23 (sign-off)
+     - 6,304
+     - 22 to the GDS, 17 for the change's sign-off
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its

@@ -390,6 +390,12 @@ Other weaknesses found so far:
   against a saturated pop by a calibrated release delay of the equalizer
   (2 cycles). A change of the command path's latency makes its two timed
   trials fail, and the delay must then be calibrated again.
+- The view writer gives an input with setup checks against both clocks
+  (`ring_rst_n`) its two timing groups in either order from one run to the
+  next, which failed the change's rebuilt check on run 32 against run 28's
+  views, whose figures were equal. The change's views are sorted by
+  eco/sort_timing.py. Release 1.1's views are left as its flow writes them,
+  so a later rebuild of release 1.1 can fail its rebuilt check the same way.
 - The change's routing moved the wires of nets within 1 um of the used
   spares, clock leaves among them: the core_clk insertion at SS read
   326.9 ps on run 28 against 327.2 ps on run 26.
