@@ -257,6 +257,24 @@ It swept the whole die in every iteration, took 43 minutes, and stopped at
    run_eco:   new marker Lef58EolKeepOut (137.9810, 51.4560) - (138.0130, 51.4800) on Layer M4 on net1669 net1911
    run_eco:   new marker Short (135.5710, 22.6260) - (135.6350, 22.6440) on Layer M2 on _02307_ saturated_next
 
+Run 32: the change at commit 04d7475
+------------------------------------
+
+Run 32 built the change from run 26's base with the scripts of run 28 and
+repeated it exactly: the router's marker counts (648, 70, 61, 5, 4, 4, 0)
+and OpenROAD's slacks (+9.78 ps setup at SS, +10.10 ps hold at FF) were
+run 28's, and its Liberty views equal run 28's once sorted. ``make
+eco-signoff`` gave 27 passed checks, with routing and drc open, and the
+project's checks all passed (runs/run32_change_signoff.txt). The spare check
+was run three times on the change's database::
+
+   check_spares: change mode, 12 used spare cells listed in eco/saturated_spares.txt, 364 held to the release rules
+   check_spares: PASS
+   (without the list)       check_spares: FAIL, 34 problems
+   (spare_11_buf_0 left out) check_spares: FAIL, 3 problems
+
+The last two runs were made on run 28's database, which run 32 repeats.
+
 Where the change stands
 -----------------------
 

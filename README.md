@@ -194,11 +194,17 @@ runs/eco_saturated.rst records every spare used, with its pins and nets, the
 traced nets and the routing runs of the change.
 
 The figures below are from the change's sign-off on flow run 28 (commit
-94c0187, whose change is built exactly as at the current commit), with
-`signoff run signoff/alic_saturated.toml -j 7` on the base of flow run 26.
-Its verdict was SIGNOFF FAIL: 28 checks passed, routing and drc failed, and
-record failed because runs/signoff.csv has no row of the change yet (a run
-with `--record` writes one).
+94c0187), with `signoff run signoff/alic_saturated.toml -j 7` on the base of
+flow run 26. Its verdict was SIGNOFF FAIL: 28 checks passed, routing and
+drc failed, and record failed because runs/signoff.csv has no row of the
+change yet (a run with `--record` writes one). Flow run 32 built the change
+again at commit 04d7475 with the same router markers at every iteration and
+the same figures, and ran `make eco-signoff` (runs/run32_change_signoff.txt):
+27 checks passed, routing and drc stood open on the pending list, record
+failed as above, and rebuilt failed on the order of two timing groups of
+`ring_rst_n`, which the change's views now sort. Its worst paths through the
+change's nets are in runs/run32_eco_paths.txt, and its layout picture is
+runs/final_saturated.png.
 
 | Target | Limit | Measured, run 28 |
 |---|---|---|
