@@ -9,6 +9,18 @@ import re
 import sys
 
 
+def take_block(lines, index):
+    # One group from its opening line to its closing brace
+    depth = 0
+    block = []
+    while True:
+        block.append(lines[index])
+        depth += lines[index].count("{") - lines[index].count("}")
+        index += 1
+        if depth == 0:
+            return block, index
+
+
 def sort_pin(block):
     # Split the pin's body into its timing groups and the rest, keeping the groups' first place
     body = block[1:-1]
@@ -19,14 +31,7 @@ def sort_pin(block):
     while index < len(body):
         line = body[index]
         if line.strip().startswith("timing()") and line.rstrip().endswith("{"):
-            depth = 0
-            group = []
-            while True:
-                group.append(body[index])
-                depth += body[index].count("{") - body[index].count("}")
-                index += 1
-                if depth == 0:
-                    break
+            group, index = take_block(body, index)
             if first is None:
                 first = len(rest)
             groups.append(group)
@@ -59,14 +64,7 @@ def main():
         while index < len(lines):
             line = lines[index]
             if line.strip().startswith("pin(") and line.rstrip().endswith("{"):
-                depth = 0
-                block = []
-                while True:
-                    block.append(lines[index])
-                    depth += lines[index].count("{") - lines[index].count("}")
-                    index += 1
-                    if depth == 0:
-                        break
+                block, index = take_block(lines, index)
                 block, changed = sort_pin(block)
                 moved += changed
                 output.extend(block)
