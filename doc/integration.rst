@@ -494,7 +494,11 @@ true. A spare flop that needs a reset gets it through a spare gate with
 describes.
 
 Route only the changed nets and hold the rest of the die, the way the flow's
-ECO stage routes its edits, then fill and stream out again. Judge the fix
+ECO stage routes its edits, then fill and stream out again. Take the routed
+database from before the route step's own extraction, which drops the
+router's patches, and expect the router to leave end-of-line and corner
+spacing faults against the held wiring, which it holds as special nets: on
+release 1.2 it left 23 (runs/eco_saturated.rst). Judge the fix
 with ``signoff`` and a configuration of its own that includes the block's
 limits and a ``[frozen]`` table, as ``signoff help logic`` describes under
 frozen. Its ``start`` is the release's routed database, and ``keep`` holds
