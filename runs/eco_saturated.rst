@@ -275,6 +275,16 @@ was run three times on the change's database::
 
 The last two runs were made on run 28's database, which run 32 repeats.
 
+Run 33: a clean-up pass, not finished
+-------------------------------------
+
+Run 33 started from run 32's routed change, freed the 22 nets of the 27 new
+markers of the first check, gave guides to those nets alone, and ran the
+detailed router with every other wire regular, as run 31 did. The router
+read 242 markers after its first iteration and 21 after its second (about
+10 minutes each, over the whole die), and the run was stopped there at the
+end of the session, without a rule check against the base.
+
 Where the change stands
 -----------------------
 

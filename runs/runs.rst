@@ -479,6 +479,17 @@ supply straps.
      - 0 (router), 23 (sign-off)
      - 6,304
      - 22 to the GDS, 17 for the change's sign-off
+   * - 33
+     - Run 32's routed change, guides on the 22 nets of its new markers
+       alone, every other wire regular
+     - change routing stopped
+     - 
+     - 
+     - 
+     - 
+     - router 242, then 21 when stopped
+     - 
+     - 50 when stopped
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its

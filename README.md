@@ -125,8 +125,9 @@ The weaknesses below stand.
 RTL freeze is declared at the RTL of commit f4ff27e. Two changes were made
 since, each with its reason in *Specification* and *Design review*, and none
 for release 1.1. The CI (`.ci/run`, which runs `make test`) passed from a
-clean clone with an empty HOME at the release commit b510c04. It does not
-run the back end.
+clean clone with an empty HOME at the release commit b510c04, and with the
+change's bench and four-state check at commit 1af4ea3 (16.5 minutes). It
+does not run the back end.
 
 ## Release 1.1
 
