@@ -206,10 +206,10 @@ The router's rule check (``drt::check_drc``) over the whole die finds 328
 markers on release 1.1's routed block, which sign-off does not count (it
 reads the layout back from DEF in tiles). On run 28's routed change it found
 336, of which 27 are not on the base, and those 27 cover every location
-that sign-off reported. ``eco/run_eco.py`` now runs that check on the base
-and on each routing result, frees the nets of every marker that the base
-lacks (``eco/reroute.tcl``) and routes them again with the same route step,
-up to four rounds.
+that sign-off reported. Runs 29 and 30 ran that check on the base and on
+each routing result, freed the nets of every marker that the base lacks
+(``eco/reroute.tcl`` and ``eco/check_routing.tcl`` of commit 2641a02, since
+removed) and routed them again with the same route step, up to four rounds.
 
 Runs 29 and 30: routing rounds do not converge
 ----------------------------------------------
