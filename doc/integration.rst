@@ -496,9 +496,13 @@ describes.
 Route only the changed nets and hold the rest of the die, the way the flow's
 ECO stage routes its edits, then fill and stream out again. Take the routed
 database from before the route step's own extraction, which drops the
-router's patches, and expect the router to leave end-of-line and corner
-spacing faults against the held wiring, which it holds as special nets: on
-release 1.2 it left 23 (runs/eco_saturated.rst). Judge the fix
+router's patches. The route step holds the other nets as special wiring, and
+the held wiring must carry each net's patches (``eco/route.tcl`` adds them),
+or the router lays new wires within end-of-line and corner spacing of them.
+Even then it can miss a corner spacing fault against held wiring, so route
+the nets of each fault that sign-off finds again in a clean-up round
+(``eco/reroute.tcl`` with the rounds in ``eco/saturated_reroute.txt``).
+runs/eco_saturated.rst records how release 1.2 got there. Judge the fix
 with ``signoff`` and a configuration of its own that includes the block's
 limits and a ``[frozen]`` table, as ``signoff help logic`` describes under
 frozen. Its ``start`` is the release's routed database, and ``keep`` holds

@@ -18,11 +18,13 @@ BASE = os.path.join(WORK_HOME, "results", "asap7", "alic", "base")
 RESULTS = os.path.join(WORK_HOME, "results", "asap7", "alic", VARIANT)
 REPORTS = os.path.join(WORK_HOME, "reports", "asap7", "alic", VARIANT)
 SPARES = "eco/saturated_spares.txt"
+REROUTE = "eco/saturated_reroute.txt"
 BASE_HASH = "eco/base_layers.sha256"
 
 # Files the stage reads besides the base database
 STAGE_FILES = [
-    "eco/saturated.tcl", "eco/route.tcl", "eco/trace_nets.py", "eco/base_layers.py", BASE_HASH, SPARES,
+    "eco/saturated.tcl", "eco/route.tcl", "eco/reroute.tcl", "eco/trace_nets.py", "eco/base_layers.py", BASE_HASH,
+    SPARES, REROUTE,
     "flow/eco_route.tcl", "flow/eco_common.tcl", "flow/layout_image.py", "flow/config.mk",
 ]
 FINAL_TARGETS = ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc", "do-6_report", "do-gds"]
@@ -78,6 +80,8 @@ def layout(flow):
         if flow.run(command, f"run_eco_route_{attempt}.log", stop=attempt == len(radii)):
             break
 
+    clean_up(flow)
+
     # Take the routed database from before the route step's extraction
     shutil.copyfile(os.path.join(RESULTS, "5_4_eco_routed.odb"), os.path.join(RESULTS, "5_route.odb"))
     shutil.copyfile(os.path.join(RESULTS, "5_4_eco_edit.sdc"), os.path.join(RESULTS, "5_route.sdc"))
@@ -86,6 +90,29 @@ def layout(flow):
     flow.run(flow.make + FINAL_TARGETS, "run_final.log")
     flow.run(["klayout", "-zz", "-r", "flow/layout_image.py", "-rd", f"def_path={RESULTS}/6_final.def",
               "-rd", f"image_path={REPORTS}/6_final.png"], "run_final_image.log")
+
+
+def reroute_rounds():
+    rounds = []
+    with open(REROUTE) as file:
+        for line in file:
+            names = line.split("#")[0].split()
+            if names:
+                rounds.append(names)
+    return rounds
+
+
+def clean_up(flow):
+    # Route each round's nets again on the routed block, with every other net held, keeping the first result aside
+    for suffix in ("edit.odb", "edit.txt", "routed.odb"):
+        shutil.copyfile(os.path.join(RESULTS, f"5_4_eco_{suffix}"), os.path.join(RESULTS, f"5_4_eco_first_{suffix}"))
+    for number, names in enumerate(reroute_rounds(), 1):
+        say(f"clean-up round {number}: {' '.join(names)}")
+        flow.run(flow.make + ["run", "RUN_SCRIPT=eco/reroute.tcl", f"RUN_LOG_NAME_STEM=5_4_eco_reroute_{number}",
+                              f"ALIC_ECO_REROUTE_NETS={' '.join(names)}"], f"run_eco_reroute_{number}.log")
+        flow.run(flow.make + ["run", "RUN_SCRIPT=eco/route.tcl", f"RUN_LOG_NAME_STEM=5_4_eco_route_clean_up_{number}",
+                              "ALIC_ECO_RIP_RADIUS=0", "ALIC_ECO_OUTPUT=5_4_eco_extracted"],
+                 f"run_eco_route_clean_up_{number}.log")
 
 
 def main():

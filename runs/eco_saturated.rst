@@ -285,8 +285,97 @@ read 242 markers after its first iteration and 21 after its second (about
 10 minutes each, over the whole die), and the run was stopped there at the
 end of the session, without a rule check against the base.
 
+Runs 34 to 36: held nets near the new wires kept regular
+--------------------------------------------------------
+
+Runs 34 to 36 tried the route step with the held nets near the new wires
+left as regular wiring, so that the router would read them under every rule.
+``eco/route.tcl`` of commit 0d99444 hooked the router's start and, before it
+ran, gave each held net with a special-wiring shape within 1 um of a guide of
+a net to route its regular wire back, without guides. Nets farther away
+stayed special. Run 34 (from the edit, 20 iterations) kept 18,716 held nets
+regular and 25,927 special. Pin access took 5.7 minutes, and the router's
+iterations read 1,324, 59, 36 and 11, then stayed between 11 and 14. It ended
+after 44 minutes with 14 markers of its own, none of them on the base's
+check, among them a spacing fault between ``ring_clk`` and ``VSS`` on M1 and
+M2 at (39.55, 11.31) and a short between ``net1908`` and ``_29693_`` on M3 at
+(139.32, 53.90). The router had rewired 108 of the regular nets that had no
+guides, since it rips up any regular net in a window with a marker. Run 35
+repeated run 34 with up to 64 iterations. It matched run 34 in the first
+iterations and then grew to 34 markers by iteration 22, so it was not
+converging. Run 36 started from run 32's routed change, freed its 22 marked
+nets and the 634 nets within 1 um of them, and kept 21,305 held nets regular.
+The router read 2,174 and then 95 markers, and the run was lost with the
+machine before it ended.
+
+Run 37: the held wires without their patches
+--------------------------------------------
+
+The route step copies each held net's wire into special wiring with OpenDB's
+path iterator (``dbWirePathItr``), and that iterator skips the wire's patch
+rectangles (``RECT`` in the DEF), which the router adds at wire ends for the
+minimum area rule. The router therefore saw every held wire without its
+patches, laid new wires within end-of-line and corner spacing of them, and
+reported no marker, while sign-off read the patches back. Every fault of run
+28 lies at the end of a held wire. ``eco/route.tcl`` now adds the patches of
+each held net to its special wiring, read from the wire's encoding, when the
+route step has made the net special. In the first route of run 37::
+
+   eco: 27 edited nets and 367 neighbours within 1 um of 12 changed cells to route
+   eco_route_saturated: added 67730 patch rectangles of 31088 held nets to their special wiring
+   [INFO DRT-0199]   Number of violations = 658.
+   ...
+   eco: router's final marker count 0, on nets:
+
+Sign-off's routing check then found 2 markers in place of 23, both corner
+spacing on M2 between a new and a held wire::
+
+   fail rules/Corner_Spacing/M2: 2 in .../routing/violations.txt: _25059_ and net1802 at 38.713 50.625 um,
+        net1996 and net2328 at 65.237 11.745 um
+
+The router still misses some corner spacing faults against held wiring.
+The change's ECO stage therefore ends with clean-up rounds
+(``eco/reroute.tcl``): each round frees the nets listed for it in
+``eco/saturated_reroute.txt`` on the routed block and runs the same route step
+on them alone, with every other net held and its patches in place. Each line
+of the list holds the two nets of each fault that sign-off found after the
+previous round, each round starting from the one before. The first round
+routed the four nets of the two faults (router markers 87, 14, 12, 0), and
+sign-off found one new corner spacing fault, between ``_21991_`` and
+``net2328`` at (66.793, 13.599). ``net2328`` is a long net, so the second
+round routes only ``_21991_`` (a short net) again, with ``net2328`` held
+(router markers 1, 0). Sign-off's routing check then passed.
+
+The rounds of run 37 were run one at a time on the same build, by the
+functions of ``eco/run_eco.py`` that the stage calls, while the list grew,
+and the stage key was then written for the finished result, so run 37 did
+not run ``eco/run_eco.py`` end to end with its final list. The first
+round read the list through an earlier form of ``eco/reroute.tcl`` that
+took one round from a file, with the same nets in the same order. A clean
+run of the stage from the base has not been made yet; the release run will
+make it.
+
+``make eco-signoff`` on run 37 (runs/run37_change_signoff.txt) passed 29
+checks, routing and drc among them, with record open (no row of the change
+yet) and drc failing only because its pending row still stood, which was
+then removed. The frozen check counted 335 nets rerouted and no cell added,
+removed, moved or resized. The project's checks all passed: base layers,
+four-state on the copy, scan flush, clock tree, layout, stall and broadcast,
+spare check with the list, and the integration check on the change's views,
+which differ from run 32's (the routing of 335 nets moved) and are committed
+under views/saturated.
+
 Where the change stands
 -----------------------
+
+The change's routing and drc pass. What is left of release 1.2 is its
+release run: one ``make signoff SIGNOFF_FLAGS="--record -j 7"`` from a clean
+checkout with an empty build/, which must repeat run 37 through the stage
+as committed and write the change's rows of runs/signoff.csv (the record
+item on the pending list).
+
+Earlier state, before run 37
+----------------------------
 
 Three routing attempts after run 28 missed, so the change is built as in
 run 28: the flow's ECO route step, with the database taken ahead of the

@@ -490,6 +490,50 @@ supply straps.
      - router 242, then 21 when stopped
      - 
      - 50 when stopped
+   * - 34
+     - Commit 0d99444: held nets within 1 um of a guide of the nets to route
+       kept as regular wiring without guides, from run 32's edit
+     - change routing
+     - 
+     - 
+     - 
+     - 
+     - router 1,324, 59, 36, 11, then 11 to 14; 14 at the end
+     - 
+     - 44 to route
+   * - 35
+     - Run 34 with up to 64 iterations
+     - change routing stopped
+     - 
+     - 
+     - 
+     - 
+     - as run 34, then 34 at iteration 22
+     - 
+     - 
+   * - 36
+     - Commit 0d99444 on run 32's routed change, its 22 marked nets and the
+       634 within 1 um of them freed
+     - change routing, lost with the machine
+     - 
+     - 
+     - 
+     - 
+     - router 2,174, then 95
+     - 
+     - 
+   * - 37
+     - Commit of this record: the held nets' patch rectangles added to their
+       special wiring, then two clean-up rounds (4 nets, 1 net), on a new
+       build of run 26's base (equal base-layer hash)
+     - change GDS, sign-off (routing, drc pass; record open), views
+     - +8.5
+     - 0
+     - +10.1
+     - 0
+     - 0 (router), 2, then 1, then 0 (sign-off)
+     - 6,304
+     - 28 to the first GDS, about 7 for each round
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its
