@@ -534,6 +534,31 @@ supply straps.
      - 0 (router), 2, then 1, then 0 (sign-off)
      - 6,304
      - 28 to the first GDS, about 7 for each round
+   * - 38
+     - Commit 287b846: ``eco/run_eco.py`` end to end in a test build, to
+       repeat run 37 with the final list of clean-up rounds
+     - lost with the machine, no result read
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 39
+     - First release run of release 1.2: clean checkout of commit 287b846,
+       one ``make signoff`` with ``--record``; router counts of every round
+       equal to run 37's
+     - GDS, ECO, sign-off, views; SIGNOFF PASS for release 1.1, the change
+       failed only record (its stale pending row)
+     - +8.5
+     - 0
+     - +10.1
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 6,304
+     - 90 from the clean checkout to the last check (base 42 to its GDS,
+       change 17)
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its

@@ -13,8 +13,9 @@ Release 1.2 adds one sticky status bit, `STATUS.SATURATED`, which shows
 that the subtract stage clipped a subcarrier. It is made as a change of the
 metal and via layers of release 1.1 alone, with twelve of its spare cells,
 and is judged by a sign-off configuration of its own against release 1.1's
-routed database. Its routing and every other check pass on flow run 37, but
-it has no release run yet and is not signed off (section Release 1.2 below).
+routed database. Its routing and every other check pass on flow run 37. Its
+first release run (flow run 39) passed every check but the record item, so
+it is not signed off yet (section Release 1.2 below).
 
 ![Routed alic, flow run 26, the release run of release 1.1](runs/final.png)
 
@@ -40,10 +41,13 @@ The run records follow in later commits.
 Release 1.0 stays buildable from its commit. Its figures are in runs/runs.rst
 (run 23) and in the README of that commit.
 
-Release 1.2 has no release run yet and is not signed off. On flow run 37
-the change's sign-off passed 29 checks, routing and drc among them, and only
-its record item stands open on the pending list until a release run with
-`--record` writes the change's rows (section Release 1.2). Release 1.1 is still the signed-off release, and its
+Release 1.2 is not signed off yet. Its first release run, flow run 39 (one
+`make signoff SIGNOFF_FLAGS="--record -j 7"` from a clean checkout of commit
+287b846 with an empty build/), gave SIGNOFF PASS for release 1.1 and, for the
+change, 29 checks passed and one failed: record, because its pending row
+still stood while the run wrote the change's figures (a row under which
+nothing fails must be removed). The row is off the pending list, which is
+empty, and the release run is made again from this commit. Release 1.1 is still the signed-off release, and its
 commit, figures and configuration (signoff/alic.toml) are unchanged.
 
 ## Targets and results
@@ -119,13 +123,12 @@ Closed (SIGNOFF PASS on run 26, from one `make signoff`):
 - every sign-off check, and the project's clock-tree, scan flush, layout,
   four-state, stall and broadcast, integration and spare checks.
 
-Open for release 1.2 (signoff/pending): the record item, which the release
-run writes. The change's routing and drc, open since run 28, pass on run 37,
-once the held wiring carries the router's patches and two clean-up rounds
-route the nets of the last corner spacing faults again
-(runs/eco_saturated.rst). The release run itself, one `make signoff` from a
-clean checkout, has not been made for release 1.2, so the change's stage has
-not yet run end to end with its final list of clean-up rounds.
+Open for release 1.2: its release run. The pending list is empty. On flow
+run 39, the first release run, the change's stage ran end to end inside one
+`make signoff` with its final list of clean-up rounds, and its router counts
+equalled run 37's in every round (658, 57, 49, 4, 4, 0; 87, 14, 12, 0; 1, 0);
+the change's sign-off failed only its record item, whose pending row stood
+while the run wrote the change's figures (runs/runs.rst, run 39).
 The weaknesses below stand.
 
 RTL freeze is declared at the RTL of commit f4ff27e. Two changes were made
