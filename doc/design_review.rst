@@ -338,7 +338,16 @@ selects existed in the base netlist (``_19967_`` and ``_19830_``, each the
 inverse of its channel's overflow), so no XOR2x1 was used. The worst new
 paths had +105.6 ps of setup at SS and +36.6 ps of hold at FF. Routing and
 drc of the change failed on faults that the review did not foresee, in the
-flow's route step (runs/eco_saturated.rst).
+flow's route step (runs/eco_saturated.rst). Once the held wiring carried
+the router's patch rectangles and two clean-up rounds had routed the nets of
+the last corner spacing faults again, the release run of release 1.2 (flow
+run 41, one ``make signoff`` from a clean checkout) gave the change SIGNOFF
+PASS with routing and drc among its checks, and repeated E1 to E4's checks
+with the same results: gate simulation and equivalence passed, the bench,
+coverage, mutants and rtl check passed on the patched copy, the spare check
+passed with the list, and the base-layer hash was equal on the rebuilt base
+and on the change's layout. The worst paths through the change's nets had
++105.4 ps of setup at SS and +37.0 ps of hold at FF.
 
 Surviving mutants
 -----------------

@@ -351,9 +351,9 @@ functions of ``eco/run_eco.py`` that the stage calls, while the list grew,
 and the stage key was then written for the finished result, so run 37 did
 not run ``eco/run_eco.py`` end to end with its final list. The first
 round read the list through an earlier form of ``eco/reroute.tcl`` that
-took one round from a file, with the same nets in the same order. A clean
-run of the stage from the base has not been made yet; the release run will
-make it.
+took one round from a file, with the same nets in the same order. The stage
+ran end to end with its final list inside ``make signoff`` on runs 39, 40
+and 41 (section Where the change stands).
 
 ``make eco-signoff`` on run 37 (runs/run37_change_signoff.txt) passed 29
 checks, routing and drc among them, with record open (no row of the change
@@ -368,11 +368,20 @@ under views/saturated.
 Where the change stands
 -----------------------
 
-The change's routing and drc pass. What is left of release 1.2 is its
-release run: one ``make signoff SIGNOFF_FLAGS="--record -j 7"`` from a clean
-checkout with an empty build/, which must repeat run 37 through the stage
-as committed and write the change's rows of runs/signoff.csv (the record
-item on the pending list).
+Release 1.2 is signed off by its release run, flow run 41: one ``make
+signoff SIGNOFF_FLAGS="--record -j 7"`` from a clean checkout of commit
+fe96dd3 with an empty build/. The change's stage ran end to end with the
+final list of clean-up rounds: the base-layer hash of the rebuilt base
+equalled eco/base_layers.sha256, the router's counts were those of run 37 in
+every round (first route 658, 57, 49, 4, 4, 0; round 1 87, 14, 12, 0; round
+2 1, 0), and the change's sign-off gave SIGNOFF PASS with 29 checks passed,
+routing, drc, frozen and lock among them. The frozen check counted 335 nets
+rerouted and no cell added, removed, moved or resized. The worst paths
+through the change's nets were those of run 37 (runs/run41_eco_paths.txt).
+Runs 39 and 40 before it, from clean checkouts of commits 287b846 and
+fe96dd3, gave the same figures; run 39 failed only the change's record item
+(its pending row still stood), and run 40 could not judge the lock item
+because its checkout lay where the locked limits' source was not found.
 
 Earlier state, before run 37
 ----------------------------

@@ -559,6 +559,34 @@ supply straps.
      - 6,304
      - 90 from the clean checkout to the last check (base 42 to its GDS,
        change 17)
+   * - 40
+     - Clean checkout of commit fe96dd3 (pending list empty), one ``make
+       signoff`` with ``--record``, checkout where the locked limits'
+       source was not found
+     - GDS, ECO, sign-off, views; SIGNOFF PASS for both configurations,
+       lock not applicable
+     - +8.5
+     - 0
+     - +10.1
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 6,304
+     - 90 (base 40 to its GDS, change 16)
+   * - 41
+     - Release run of release 1.2: clean checkout of commit fe96dd3, one
+       ``make signoff`` with ``--record``; router counts of every round and
+       every sign-off figure equal to run 40's (only the bench's simulation
+       time differs)
+     - GDS, ECO, sign-off, views; SIGNOFF PASS for release 1.1 (29 checks)
+       and the change (30 checks, lock and frozen among them)
+     - +8.5
+     - 0
+     - +10.1
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 6,304
+     - 79 from the clean checkout to the last check (base 43 to its GDS,
+       change 17)
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its

@@ -13,9 +13,9 @@ Release 1.2 adds one sticky status bit, `STATUS.SATURATED`, which shows
 that the subtract stage clipped a subcarrier. It is made as a change of the
 metal and via layers of release 1.1 alone, with twelve of its spare cells,
 and is judged by a sign-off configuration of its own against release 1.1's
-routed database. Its routing and every other check pass on flow run 37. Its
-first release run (flow run 39) passed every check but the record item, so
-it is not signed off yet (section Release 1.2 below).
+routed database. Release 1.2 is signed off: its release run, flow run 41,
+gave SIGNOFF PASS for release 1.1 and for the change from one `make signoff`
+(section Release 1.2 below).
 
 ![Routed alic, flow run 26, the release run of release 1.1](runs/final.png)
 
@@ -37,18 +37,27 @@ The run records follow in later commits.
 | 1.0 candidate | 17f5bf32dce3ec9a8191215cf3fd349d89c66fb6 | flow run 21 | SIGNOFF PASS (27 checks), but its final stage, sign-off and views were run by hand past a failing ECO stage, and the integration check failed at SS | first signed-off layout |
 | 1.0 | 5fa71e442dd0246d4b99b443d1afd58db875b2d0 (flow and design files as at 2a3cb0138ffef1b72e6f1f0ce92a90f9ff197f1a) | flow run 23, one `make signoff` from a clean checkout of 2a3cb01 | SIGNOFF PASS (28 checks), every project check and the integration check passed | FFT port registers held beside their pins, ECO route step |
 | 1.1 | b510c049797b2140242b973c0b2237663711497e | flow run 26, one `make signoff` from a clean checkout of b510c04 | SIGNOFF PASS | spare cells, early timing views for hold, views committed under views/ and compared by the rebuilt check, bench run `rate` |
+| 1.2 | fe96dd3284e318cf037ed26b779c1e4e948297f3 | flow run 41, one `make signoff` from a clean checkout of fe96dd3 | SIGNOFF PASS for release 1.1 (signoff/alic.toml, 29 checks, lock and rebuilt among them) and for the change (signoff/alic_saturated.toml, 30 checks, lock, frozen and rebuilt among them), every project check passed on both, the integration check on the change's views | `STATUS.SATURATED`, a metal-only change on release 1.1's routed database with 12 spare cells (eco/) |
 
 Release 1.0 stays buildable from its commit. Its figures are in runs/runs.rst
 (run 23) and in the README of that commit.
 
-Release 1.2 is not signed off yet. Its first release run, flow run 39 (one
-`make signoff SIGNOFF_FLAGS="--record -j 7"` from a clean checkout of commit
-287b846 with an empty build/), gave SIGNOFF PASS for release 1.1 and, for the
-change, 29 checks passed and one failed: record, because its pending row
-still stood while the run wrote the change's figures (a row under which
-nothing fails must be removed). The row is off the pending list, which is
-empty, and the release run is made again from this commit. Release 1.1 is still the signed-off release, and its
-commit, figures and configuration (signoff/alic.toml) are unchanged.
+Release 1.2 is signed off. One `make signoff SIGNOFF_FLAGS="--record -j 7"`
+from a clean checkout of commit fe96dd3 with an empty build/ (flow run 41,
+the release run of release 1.2, 79 minutes) rebuilt release 1.1 and gave it
+SIGNOFF PASS (29 checks) with the sign-off figures of run 26, then built the change on that database
+and gave it SIGNOFF PASS (30 checks, lock and frozen among them; antenna,
+levels, faults and record not applicable: the kit has no antenna rules, no
+macro is a hardened block, no fault is listed, and the run wrote the record),
+with every project check passing on both. Its figures are in section
+Release 1.2. Two earlier runs from clean checkouts: flow run 39 (commit
+287b846) failed only the change's record item, because that item's pending
+row still stood while the run wrote the change's figures; flow run 40
+(commit fe96dd3) passed both configurations with the same figures as run
+41, but its checkout lay where the locked limits' source could not be
+found, so its lock item was not applicable and not judged. Release 1.1
+stays signed off and buildable from its commit, and its figures and
+configuration (signoff/alic.toml) are unchanged.
 
 ## Targets and results
 
@@ -123,20 +132,24 @@ Closed (SIGNOFF PASS on run 26, from one `make signoff`):
 - every sign-off check, and the project's clock-tree, scan flush, layout,
   four-state, stall and broadcast, integration and spare checks.
 
-Open for release 1.2: its release run. The pending list is empty. On flow
-run 39, the first release run, the change's stage ran end to end inside one
-`make signoff` with its final list of clean-up rounds, and its router counts
-equalled run 37's in every round (658, 57, 49, 4, 4, 0; 87, 14, 12, 0; 1, 0);
-the change's sign-off failed only its record item, whose pending row stood
-while the run wrote the change's figures (runs/runs.rst, run 39).
+Closed for release 1.2 (SIGNOFF PASS for both configurations on run 41,
+from one `make signoff`): the change's stage end to end with its final
+list of clean-up rounds, its routing and drc, the frozen check against
+release 1.1's routed database, the change's record in runs/signoff.csv,
+and every project check on the change.
+
+Open: nothing on the pending list, which is empty. The router counts of
+the change's stage were equal in runs 37, 39, 40 and 41 (658, 57, 49, 4, 4,
+0; then 87, 14, 12, 0; then 1, 0), all on 7 threads with the same tools.
 The weaknesses below stand.
 
 RTL freeze is declared at the RTL of commit f4ff27e. Two changes were made
 since, each with its reason in *Specification* and *Design review*, and none
 for release 1.1. The CI (`.ci/run`, which runs `make test`) passed from a
 clean clone with an empty HOME at the release commit b510c04, and with the
-change's bench and four-state check at commit 1af4ea3 (16.5 minutes). It
-does not run the back end.
+change's bench and four-state check at commit 1af4ea3 (16.5 minutes) and
+at release 1.2's commit fe96dd3 (about 17 minutes, exit status 0). It does
+not run the back end.
 
 ## Release 1.1
 
@@ -206,17 +219,19 @@ and via layers of release 1.1 alone:
 runs/eco_saturated.rst records every spare used, with its pins and nets, the
 traced nets and the routing runs of the change.
 
-The figures below are from flow run 37: the change built on a new build of
-run 26's base (its base layers equal to eco/base_layers.sha256) with the
-scripts of this commit, and `make eco-signoff`
-(runs/run37_change_signoff.txt). Its verdict was SIGNOFF FAIL with 29
-checks passed: drc passed its rules and failed only because its pending row
-still stood (the row is removed), and record stood open because
-runs/signoff.csv has no row of the change yet. Every project check passed.
-Its worst paths through the change's nets are in runs/run37_eco_paths.txt,
-and its layout picture is runs/final_saturated.png.
+The figures below are from flow run 41, the release run: the change built
+by `make signoff` on the base that the same command rebuilt (its base layers
+equal to eco/base_layers.sha256), and judged by
+signoff/alic_saturated.toml with SIGNOFF PASS, 30 checks passed, lock,
+frozen and rebuilt among them (antenna, levels and faults not applicable,
+and record not applicable because the run wrote the change's rows of
+runs/signoff.csv). runs/run41_signoff.txt is an excerpt of its console.
+The worst setup and hold paths of the change at SS and FF are in
+runs/run41_change_paths.txt, its worst paths through the change's nets in
+runs/run41_eco_paths.txt, and its layout picture is
+runs/final_saturated.png (the same picture as on run 37).
 
-| Target | Limit | Measured, run 37 |
+| Target | Limit | Measured, run 41 |
 |---|---|---|
 | Cells added, removed, moved, resized (the change's goals) | 0 each | 0, 0, 0, 0 |
 | Frozen: base layers, ports, pins, pin order, outline, clock tree | unchanged from release 1.1's routed database | 0 changes in each; 335 nets rerouted |
@@ -232,7 +247,10 @@ and its layout picture is runs/final_saturated.png.
 | Routing | no marker | 0 |
 | DRC | clean | clean |
 | LVS, power, IR drop | clean, 3% | clean, 51.5 mW, 1.03% |
-| Project checks on the change | pass | scan flush (release 1.1 chain list), clock tree, layout, stall and broadcast, spare check with the list, four-state on the copy, integration check on the change's views |
+| Clock insertion delay and skew, core_clk | 350 ps, 80 ps | 326.9 ps and 69.2 ps at SS, 219.7 ps and 52.4 ps at FF (release 1.1: 327.2 and 69.2 at SS) |
+| Hand-off views of the change against its own timing | within 45 ps on 17 ports | within 36.8 ps at SS and 18.9 ps at FF, hold at every output passed |
+| Committed views of the change equal the rebuilt ones | 7 views | 7 of 7 (rebuilt check) |
+| Project checks on the change | pass | scan flush (release 1.1 chain list, 8 of 8 chains), clock tree, layout, constraints, stall and broadcast (stall +102.3 ps, broadcast +129.3 ps), spare check with the list (376 of 376, 12 used), four-state on the copy, integration check on the change's views |
 
 The routing faults of runs 28 to 36 came from the flow's ECO route step: it
 copies each held net into special wiring with an OpenDB iterator that leaves
@@ -391,6 +409,8 @@ Other weaknesses found so far:
   run 21's database, it ended at +2.08 ps on an SRAM input (run 22). On the
   release runs 23 and 26 it made no edit, so its route step has run on run
   21's database only (run 22), and never inside a whole `make signoff`.
+  The change's route step of release 1.2, through eco/route.tcl, ran
+  inside `make signoff` on runs 39 to 41.
 - Every figure that involves an SRAM path rests on the typical-only SRAM
   views and is an estimate.
 - Release 1.2's routing: the flow's ECO route step holds the other nets as
@@ -399,7 +419,8 @@ Other weaknesses found so far:
   faults against held wiring on run 37, and the clean-up rounds that fix
   them name their nets by hand from sign-off's report, so a rebuild that
   routes differently (another thread count or tool version) can need other
-  rounds. Its result written after its own extraction also lost every patch
+  rounds. Inside `make signoff` on runs 39, 40 and 41 (7 threads, the same
+  tools) the router's counts equalled run 37's in every round. Its result written after its own extraction also lost every patch
   and five wires of the GDS (run 27), so the change takes the database from
   before that extraction.
 - The patched bench chains cases in one run. Chained without lining both
