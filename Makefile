@@ -6,12 +6,11 @@ CONFIG = signoff/alic.toml
 RESULTS = build/flow/results/asap7/alic/base
 
 .PHONY: test model cases bench function four-state synth floorplan global-place spares place scan cts grt route eco final \
-        early floorplan-check signoff signoff-base signoff-run scan-flush clock-tree layout-check views integration-check \
-        eco-copy eco-function eco-four-state eco-synth eco-final eco-views eco-signoff eco-signoff-run eco-base-layers eco-paths \
-        stall-broadcast spare-check clean
+        early floorplan-check signoff signoff-run scan-flush clock-tree layout-check views integration-check \
+        ring-race stall-broadcast spare-check clean
 
 # Continuous integration
-test: model cases function four-state eco-function eco-four-state spares early floorplan-check
+test: model cases function four-state ring-race spares early floorplan-check
 
 # Reference model self-test
 model:
@@ -33,77 +32,9 @@ function:
 four-state:
 	tests/four_state/run.sh
 
-# Release 1.2: release 1.1's sources with the change's patch, in a copy under build/
-ECO = saturated
-ECO_COPY = build/eco/$(ECO)
-ECO_CONFIG = signoff/alic_$(ECO).toml
-
-eco-copy:
-	rm -rf $(ECO_COPY)
-	mkdir -p $(ECO_COPY)
-	cp -r rtl tb model tests design.json $(ECO_COPY)/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_COPY) < eco/$(ECO).patch
-	$(PYTHON) eco/write_design.py $(ECO_COPY)
-
-# Bench, mutants and coverage of the change, and its four-state check
-eco-function: eco-copy
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_function
-
-eco-four-state: eco-copy
-	tests/four_state/run.sh $(ECO_COPY)/rtl
-
-# Synthesis of the patched copy, which the change's equivalence check reads
-eco-synth: eco-copy
-	$(PYTHON) flow/run_stage.py synth --variant $(ECO) --rtl $(ECO_COPY)/rtl
-
-# The change on the base's routed database: netlist edit, routing of the changed nets, fill, extraction and GDS
-ECO_RESULTS = build/flow/results/asap7/alic/$(ECO)
-ECO_REPORTS = build/flow/reports/asap7/alic/$(ECO)
-ECO_VIEWS = build/views_$(ECO)
-
-eco-final: final
-	$(PYTHON) eco/run_eco.py
-
-eco-views: eco-final
-	flow/write_views.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)
-	$(PYTHON) eco/sort_timing.py $(ECO_VIEWS)/alic_*.lib
-	flow/integration/run.sh $(ECO_VIEWS) $(ECO_RESULTS)/6_final.odb
-
-# Sign-off of the change, then the project's own checks on its layout
-eco-signoff: eco-final
-	status=0; \
-	$(MAKE) eco-synth || status=1; \
-	$(MAKE) eco-views || status=1; \
-	$(MAKE) eco-signoff-run || status=1; \
-	$(MAKE) eco-base-layers || status=1; \
-	$(MAKE) eco-paths || status=1; \
-	$(MAKE) eco-four-state || status=1; \
-	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_BUILD=build/scan_flush_$(ECO) || status=1; \
-	$(MAKE) clock-tree CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  CLOCK_REPORT=$(ECO_REPORTS)/6_clock_tree.rpt || status=1; \
-	$(MAKE) layout-check LAYOUT_VARIANT=$(ECO) || status=1; \
-	$(MAKE) stall-broadcast BLOCK_DB=$(ECO_RESULTS)/6_final.odb BLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  STALL_WORK=build/stall_broadcast_$(ECO) || status=1; \
-	$(MAKE) spare-check BLOCK_DB=$(ECO_RESULTS)/6_final.odb VIEWS=$(ECO_VIEWS) SPARE_USED=eco/$(ECO)_spares.txt || status=1; \
-	exit $$status
-
-eco-signoff-run:
-	mkdir -p build
-	flock build/signoff.lock $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/alic_$(ECO)
-
-# Worst setup and hold paths through each net that the change made, at SS and FF
-eco-paths:
-	for corner in slow fast; do \
-	  eval "$$($(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
-	    print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p')"; \
-	  ALIC_CHECK_DB=$(ECO_RESULTS)/6_final.odb ALIC_SPEF=$(ECO_RESULTS)/6_final.spef ALIC_CORNER=$$corner \
-	    ALIC_REPORT=$(ECO_REPORTS)/eco_paths_$$corner.txt openroad -exit -no_init -threads 4 eco/report_paths.tcl || exit 1; \
-	done
-
-# Every instance's name, master, place and orientation equal to release 1.1's, on the change's layout
-eco-base-layers:
-	ALIC_CHECK_DB=$(ECO_RESULTS)/6_final.odb ALIC_BASE_HASH=eco/base_layers.sha256 \
-	  openroad -python -no_init -no_splash -exit eco/base_layers.py
+# Ring node decisions against a reset that asserts within a clock gate's setup window
+ring-race:
+	tests/ring_race/run.sh
 
 # Flow stages, rerun when their inputs' content changes
 synth floorplan global-place spares place scan cts grt route eco final:
@@ -117,14 +48,10 @@ early: spares
 floorplan-check: spares
 	$(PYTHON) flow/run_stage.py check --on 3_3_place_gp.odb
 
-# Release 1.1 and the release 1.2 change side by side, each signed off with the project's own checks
-signoff: eco-synth final
-	$(MAKE) -k -j2 --output-sync=recurse signoff-base eco-signoff
-
 # Hand-off views, the whole sign-off from the routed database, then the project's own checks
 # The views come first, because the sign-off compares them with the committed ones. Each part runs even when an
 # earlier one fails, so that one run lists every miss.
-signoff-base: final
+signoff: final
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) signoff-run || status=1; \
@@ -132,16 +59,16 @@ signoff-base: final
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) ring-race || status=1; \
 	$(MAKE) stall-broadcast || status=1; \
 	$(MAKE) spare-check || status=1; \
 	exit $$status
 
 SIGNOFF_FLAGS ?=
 
-# Both sign-off runs may record into runs/signoff.csv, so they take turns.
 signoff-run:
 	mkdir -p build
-	flock build/signoff.lock $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/alic
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/alic
 
 # Shift a flush pattern through every scan chain of the routed netlist
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
@@ -175,6 +102,7 @@ BLOCK_SPEF ?= $(RESULTS)/6_final.spef
 
 views: final
 	flow/write_views.sh $(BLOCK_DB) $(BLOCK_GDS) $(VIEWS)
+	$(PYTHON) flow/sort_timing.py $(VIEWS)/alic_*.lib
 	$(MAKE) integration-check
 
 integration-check:

@@ -72,7 +72,7 @@
       "+test=reset_core +test_mode=1",
       "+test=reset_ring",
       "+test=ring +seed=3",
-      "+test=errors",
+      "+test=errors,saturated +seed=5",
       "+test=race",
       "+test=rate"
     ],

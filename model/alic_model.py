@@ -22,6 +22,7 @@ US_COUNT = 0x804
 ORDER = 1 << 1
 RELEASED = 1 << 2
 MAP_ORDER = 1 << 3
+SATURATED = 1 << 4
 
 
 class ModelError(Exception):
@@ -68,6 +69,10 @@ def accumulate(k, offset, taps_a, taps_b, points_a, points_b):
 
 def cancel(value, leak):
     return sat16(value - leak)
+
+
+def overflows(value, leak):
+    return not -32768 <= value - leak <= 32767
 
 
 def ring_word(node, op, address, data, retry=0, error=0):
@@ -279,6 +284,10 @@ class Alic:
             self.start_symbol()
         self.form_group(sos, index)
         leak_i, leak_q = self.leak(index)
-        out_i = cancel(signed(value_i, 16), leak_i)
-        out_q = cancel(signed(value_q, 16), leak_q)
+        value_i = signed(value_i, 16)
+        value_q = signed(value_q, 16)
+        if overflows(value_i, leak_i) or overflows(value_q, leak_q):
+            self.sticky |= SATURATED
+        out_i = cancel(value_i, leak_i)
+        out_q = cancel(value_q, leak_q)
         return sos, index, out_i & 0xFFFF, out_q & 0xFFFF

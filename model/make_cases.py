@@ -6,7 +6,7 @@ import random
 import sys
 
 from alic_model import (Alic, CONTROL, STATUS, TIMING, DS_COUNT, US_COUNT, OP_READ, OP_WRITE,
-                        OP_RESPONSE, ring_word)
+                        OP_RESPONSE, SATURATED, overflows, ring_word)
 
 GENERATOR = "model/make_cases.py"
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -46,11 +46,17 @@ HEADER = [
 ]
 
 # Later fields, left out of the cases that leave them all at zero. The bench reads a missing field as zero.
-LATE_HEADER = ["map_period", "map_burst", "map_burst_gap", "open_hold_at", "open_hold_cycles"]
+LATE_HEADER = ["map_period", "map_burst", "map_burst_gap", "open_hold_at", "open_hold_cycles",
+               "release_at", "release_again_at"]
 HEADER += LATE_HEADER
 
 # Cycles of one 20 us symbol at 889 ps
 SYMBOL_CYCLES = 22497
+
+# Core cycles from the restart of a stopped core clock to the release of the held equalizer, so that the held beat
+# pops in the cycle in which the STATUS write that went out with the stop executes. The command FIFO's synchronizers
+# and the register state machine set it; one cycle less pops the beat just before the write.
+RELEASE_CYCLES = 2
 
 
 def kernel_address(symbol, zone, tap):
@@ -164,10 +170,12 @@ class Case:
         """CONTROL write that the bench sends delay_ns ahead of the next start of symbol."""
         self.write(CONTROL, value, flags=RACE | (int(round(delay_ns * 10)) << DELAY_SHIFT))
 
-    def run_commands(self, slot, stop_at_race=False):
+    def run_commands(self, slot, stop_at_race=False, after_beats=False):
         while self.executed < len(self.ring) and self.ring[self.executed]["slot"] <= slot:
             entry = self.ring[self.executed]
             if stop_at_race and entry["flags"] & RACE:
+                return
+            if entry.get("after_beats") and not after_beats:
                 return
             self.executed += 1
             if entry["flags"] & FOREIGN:
@@ -272,9 +280,8 @@ class Case:
         return names
 
     # Downstream beats
-    def beat(self, sos, index, late_model=None, race_entry=None):
-        value_i = self.fft_value()
-        value_q = self.fft_value()
+    def beat(self, sos, index, late_model=None, race_entry=None, values=None):
+        value_i, value_q = values(sos, index) if values else (self.fft_value(), self.fft_value())
         self.fft.append((sos, index, value_i, value_q))
         self.eq.append(self.model.fft_beat(sos, index, value_i, value_q))
         if late_model is None:
@@ -288,7 +295,7 @@ class Case:
         for index in indices:
             self.beat(0, index)
 
-    def add_symbol(self, indices, wait=True):
+    def add_symbol(self, indices, wait=True, values=None):
         symbol = len(self.needs)
         word = self.tim[self.phase_tim + self.phase_symbol]
         held = self.base
@@ -311,14 +318,16 @@ class Case:
         self.feed_map(max(feed, self.fed))
         late_model = None
         race_entry = None
-        if self.executed < len(self.ring) and self.ring[self.executed]["slot"] <= symbol:
+        if (self.executed < len(self.ring) and self.ring[self.executed]["slot"] <= symbol
+                and not self.ring[self.executed].get("after_beats")):
             race_entry = self.ring[self.executed]
             late_model = copy.deepcopy(self.model)
             self.run_commands(symbol)
             if self.ring[self.executed - 1] is not race_entry:
                 raise RuntimeError("%s: the racing write must be the last command before symbol %d" % (self.name, symbol))
         for number, index in enumerate(indices):
-            self.beat(1 if number == 0 else 0, index, late_model, race_entry)
+            self.beat(1 if number == 0 else 0, index, late_model, race_entry, values)
+        self.run_commands(symbol, after_beats=True)
         self.race_model = late_model
 
     def symbol_position(self, symbol):
@@ -790,9 +799,173 @@ def rate():
     return case
 
 
+class Saturation:
+    """Beat values that force or avoid an overflow of the leak subtraction, one request at a time."""
+
+    def __init__(self, case):
+        self.case = case
+        self.requests = []
+        self.seen = set()
+        self.target = None
+
+    def plan(self, *requests):
+        if self.requests:
+            raise RuntimeError("%s: saturation requests left over: %r" % (self.case.name, self.requests))
+        self.requests = list(requests)
+
+    def channel(self, kind, leak):
+        draw = self.case.random
+        if kind == "quiet":
+            return draw.randint(-16384, 16383)
+        if kind == "over":
+            kind = "high" if leak < 0 else "low"
+        if kind == "high" and leak < 0:
+            return draw.randint(32768 + leak, 32767)
+        if kind == "low" and leak > 0:
+            return draw.randint(-32768, -32769 + leak)
+        if kind == "top" and leak < 0:
+            return 32767 + leak
+        if kind == "bottom" and leak > 0:
+            return -32768 + leak
+        return None
+
+    def __call__(self, sos, index):
+        quiet = (self.channel("quiet", 0) & 0xFFFF, self.channel("quiet", 0) & 0xFFFF)
+        if sos or not self.requests:
+            return quiet
+        first, kind_i, kind_q, target = self.requests[0]
+        if index < first or (target and index & 7 != 7):
+            return quiet
+
+        # Take the request only where the signs of the leaks allow it
+        leak_i, leak_q = self.case.model.leak(index)
+        value_i = self.channel(kind_i, leak_i)
+        value_q = self.channel(kind_q, leak_q)
+        if value_i is None or value_q is None:
+            return quiet
+        self.requests.pop(0)
+        for name, value, leak in (("I", value_i, leak_i), ("Q", value_q, leak_q)):
+            if overflows(value, leak):
+                self.seen.add((name, "high" if value - leak > 0 else "low"))
+            elif value - leak in (32767, -32768):
+                self.seen.add((name, "exact"))
+        if overflows(value_i, leak_i) and overflows(value_q, leak_q):
+            self.seen.add(("IQ", "both"))
+        if target:
+            self.target = len(self.case.fft)
+        return value_i & 0xFFFF, value_q & 0xFFFF
+
+    def symbol(self, indices):
+        self.case.add_symbol(indices, values=self)
+        if self.requests:
+            raise RuntimeError("%s: saturation requests not met: %r" % (self.case.name, self.requests))
+
+    def flag(self):
+        return bool(self.case.model.sticky & SATURATED)
+
+
+def saturated():
+    case = Case("saturated", 11)
+    saturation = Saturation(case)
+    zones = [13, 26]
+    for zone in zones:
+        case.load_zone(zone, case.taps(extreme=True), case.taps(extreme=True))
+    case.load_band(range(0, 64), zones, enable_share=1.0, spread=True)
+    case.read(STATUS)
+    case.write(CONTROL, 1)
+    beats = range(128, 384)
+
+    # Saturate, then cut the next symbol by a core reset
+    windows, upstream = regular_timeline(5, 3)
+    case.add_upstream([case.sparse_points(300) for _ in upstream])
+    case.add_timing(windows, upstream)
+    saturation.plan((140, "over", "quiet", False), (200, "quiet", "over", False))
+    saturation.symbol(beats)
+    case.read(STATUS)
+    saturation.plan((130, "over", "over", False))
+    saturation.symbol(beats)
+    saturation.symbol(beats)
+    case.header["core_reset_at"] = case.symbol_position(1) + 120
+    case.header["core_reset_cycles"] = 60
+    case.split()
+
+    # Restart with loose beats and points, then enable again
+    case.loose_beats([130, 133, 135])
+    case.loose_points([(7, 1, 1), (9, 2, 2)])
+    case.read(STATUS)
+    case.write(CONTROL, 1)
+    windows, upstream = regular_timeline(8, 6)
+    case.add_upstream([case.sparse_points(300) for _ in upstream])
+    case.add_timing(windows, upstream)
+
+    # Exact rails without overflow
+    saturation.plan((140, "top", "quiet", False), (170, "bottom", "quiet", False), (200, "quiet", "top", False),
+                    (230, "quiet", "bottom", False), (260, "top", "bottom", False), (300, "bottom", "top", False))
+    saturation.symbol(beats)
+    if saturation.flag():
+        raise RuntimeError("saturated: exact rails set the flag")
+    case.read(STATUS)
+
+    # I alone in both directions, then clear by writing 1.
+    # The last beat saturates too, so that the head register still holds it when the clear arrives.
+    saturation.plan((140, "high", "quiet", False), (220, "low", "quiet", False), (383, "over", "quiet", False))
+    saturation.symbol(beats)
+    case.read(STATUS)
+    case.write(STATUS, SATURATED)
+    case.read(STATUS)
+
+    # Q alone, then writes that leave the flag set
+    saturation.plan((140, "quiet", "low", False), (220, "quiet", "high", False))
+    saturation.symbol(beats)
+    case.read(STATUS)
+    case.write(STATUS, 0)
+    case.read(STATUS)
+    case.write(STATUS, 0xE)
+    case.read(STATUS)
+    case.write(STATUS, 0x1F)
+    case.read(STATUS)
+
+    # Both channels in one beat
+    saturation.plan((140, "high", "low", False), (220, "low", "high", False))
+    saturation.symbol(beats)
+    case.read(STATUS)
+    case.write(STATUS, SATURATED)
+    case.read(STATUS)
+
+    # Clear in the cycle of the last saturated pop: the pop wins
+    saturation.plan((140, "over", "over", False), (300, "over", "quiet", True))
+    case.write(STATUS, SATURATED, flags=BACKGROUND | STOP_CLOCK | RELEASE_CYCLES << DELAY_SHIFT)
+    saturation.symbol(beats)
+    case.header["release_at"] = saturation.target - 3
+    if not saturation.flag():
+        raise RuntimeError("saturated: the clear in the cycle of the pop left the flag clear")
+    case.read(STATUS)
+    case.write(STATUS, SATURATED)
+    case.read(STATUS)
+
+    # Clear in the cycle after the last saturated pop, which the model takes after the symbol's beats
+    saturation.plan((140, "quiet", "over", False), (300, "quiet", "over", True))
+    case.write(STATUS, SATURATED, flags=BACKGROUND | STOP_CLOCK | (RELEASE_CYCLES - 1) << DELAY_SHIFT)
+    case.ring[-1]["after_beats"] = True
+    saturation.symbol(beats)
+    case.header["release_again_at"] = saturation.target - 3
+    if saturation.flag():
+        raise RuntimeError("saturated: the clear after the last pop left the flag set")
+    case.final_reads()
+    case.finish()
+
+    wanted = {(name, side) for name in "IQ" for side in ("high", "low", "exact")} | {("IQ", "both")}
+    if wanted - saturation.seen:
+        raise RuntimeError("saturated: beats missing: %r" % sorted(wanted - saturation.seen))
+    case.header["stall_mask"] = STALL_FFT | STALL_MAP | STALL_TIM | STALL_EQ
+    case.header["stall_percent"] = 20
+    case.header["stop_clock_cycles"] = 16
+    return case
+
+
 def main():
     print("writing cases to tests/cases")
-    cases = [workload(), gaps(), bursts(), reset_core(), reset_ring(), ring(), errors(), race(), rate()]
+    cases = [workload(), gaps(), bursts(), reset_core(), reset_ring(), ring(), errors(), race(), rate(), saturated()]
     for case in cases:
         case.write_files()
     print("%d cases written" % len(cases))

@@ -3,7 +3,7 @@
 import sys
 
 from alic_model import (Alic, ModelError, CONTROL, STATUS, TIMING, DS_COUNT, OP_READ, OP_WRITE,
-                        ORDER, RELEASED, MAP_ORDER, accumulate, ring_word, round_leak, sat16,
+                        ORDER, RELEASED, MAP_ORDER, SATURATED, accumulate, ring_word, round_leak, sat16,
                         split_ring_word)
 
 failures = 0
@@ -207,6 +207,49 @@ def test_order():
     check("points before map_sos dropped, numbering restarts", [symbol.number for symbol in model.upstream], [0])
 
 
+def test_saturated():
+    print("saturation flag")
+    zero = [(0, 0)] * 16
+    taps = list(zero)
+    taps[8] = (2000, 0)
+    points = {index: (100, -100) for index in range(40, 44)}
+    points[2047] = (0, 0)
+
+    # Leak of (2000 + 0j)(100 - 100j), rounded: 98 - 98j
+    check("leak pair", (round_leak(200000), round_leak(-200000)), (98, -98))
+
+    model = Alic()
+    load_zone(model, 3, taps, zero)
+    write(model, 0x400 + 2, (3 << 16) | (1 << 12))
+    write(model, CONTROL, 1)
+    send_symbol(model, points)
+    for _ in range(4):
+        model.tim_word(timing_word(1, 0, 0))
+
+    # Exact rails without overflow leave the flag clear
+    model.fft_beat(1, 39, 0, 0)
+    check("I result 0x8000 without overflow", model.fft_beat(0, 40, (-32768 + 98) & 0xFFFF, 0)[2], 0x8000)
+    check("Q result 0x7FFF without overflow", model.fft_beat(0, 41, 0, 32767 - 98)[3], 0x7FFF)
+    check("flag clear after exact rails", read(model, STATUS)["data"], 1)
+
+    # Overflow of I downwards, then Q upwards
+    check("I saturates low", model.fft_beat(0, 42, (-32768 + 97) & 0xFFFF, 0)[2], 0x8000)
+    check("flag set by I", read(model, STATUS)["data"], SATURATED | 1)
+    check("write of 0 keeps the flag", write(model, STATUS, 0)["data"], 0)
+    check("clearing bits 1 to 3 keeps the flag", write(model, STATUS, 0xE)["data"], 0xE)
+    check("flag still set", read(model, STATUS)["data"], SATURATED | 1)
+    write(model, STATUS, SATURATED)
+    check("flag cleared by writing 1", read(model, STATUS)["data"], 1)
+    check("Q saturates high", model.fft_beat(0, 43, 0, 32767 - 97)[3], 0x7FFF)
+    check("flag set by Q", read(model, STATUS)["data"], SATURATED | 1)
+
+    # Core reset clears the flag, and no leak means no saturation
+    model.reset_core()
+    check("flag cleared by core reset", read(model, STATUS)["data"], 0)
+    model.fft_beat(0, 40, 0x7FFF, 0x8000)
+    check("rails without leak leave the flag clear", read(model, STATUS)["data"], 0)
+
+
 def main():
     test_rounding()
     test_single_tap()
@@ -215,6 +258,7 @@ def main():
     test_timing_words()
     test_ring()
     test_order()
+    test_saturated()
     if failures:
         print("%d model checks failed" % failures)
         return 1

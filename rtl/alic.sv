@@ -73,6 +73,8 @@ module alic #(
   logic         upstream_symbol;
   logic         map_order_error;
   logic         released_error;
+  logic         saturated;
+  logic         saturated_clear;
 
   logic         group_window;
   logic         symbol_window;
@@ -161,7 +163,9 @@ module alic #(
     .timing_word_taken (timing_word_taken),
     .timing_word       (timing_word),
     .downstream_symbol (symbol_start),
-    .upstream_symbol   (upstream_symbol)
+    .upstream_symbol   (upstream_symbol),
+    .saturated         (saturated),
+    .saturated_clear   (saturated_clear)
   );
 
   // Buffer and align the transmit symbols
@@ -379,7 +383,9 @@ module alic #(
     .result_push     (result_push),
     .queue_count     (queue_count),
     .bank_valid      (bank_valid),
-    .bank_tag        (bank_tag)
+    .bank_tag        (bank_tag),
+    .saturated_clear (saturated_clear),
+    .saturated       (saturated)
   );
 
   // Freeze the pipeline on any cause

@@ -28,7 +28,9 @@ module control_unit #(
   input  logic        timing_word_taken,
   input  logic [15:0] timing_word,
   input  logic        downstream_symbol,
-  input  logic        upstream_symbol
+  input  logic        upstream_symbol,
+  input  logic        saturated,
+  output logic        saturated_clear
 );
 
   logic        ring_reset;
@@ -147,7 +149,9 @@ module control_unit #(
     .timing_word_taken (timing_word_taken),
     .timing_word       (timing_word),
     .downstream_symbol (downstream_symbol),
-    .upstream_symbol   (upstream_symbol)
+    .upstream_symbol   (upstream_symbol),
+    .saturated         (saturated),
+    .saturated_clear   (saturated_clear)
   );
 
 endmodule

@@ -29,7 +29,9 @@ module core_registers (
   input  logic        timing_word_taken,
   input  logic [15:0] timing_word,
   input  logic        downstream_symbol,
-  input  logic        upstream_symbol
+  input  logic        upstream_symbol,
+  input  logic        saturated,
+  output logic        saturated_clear
 );
 
   localparam logic [11:0] ADDRESS_CONTROL = 12'h800;
@@ -115,7 +117,7 @@ module core_registers (
     register_value = '0;
     case (command_address)
       ADDRESS_CONTROL: register_value = {31'b0, control_enable};
-      ADDRESS_STATUS: register_value = {28'b0, status_map_order, status_released, status_order, enable_applied};
+      ADDRESS_STATUS: register_value = {27'b0, saturated, status_map_order, status_released, status_order, enable_applied};
       ADDRESS_TIMING: begin
         register_value = {16'b0, timing_register};
         register_error = !command_is_read;
@@ -230,6 +232,9 @@ module core_registers (
       status_map_order <= map_order_error || (status_map_order && !(status_clear && command_value[3]));
     end
   end
+
+  // Clear the saturation flag in the output stage
+  assign saturated_clear = status_clear & command_value[4];
 
   // Keep the last timing word
   clock_gate #(

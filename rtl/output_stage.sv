@@ -29,7 +29,10 @@ module output_stage (
   output logic             result_push,
   output logic [1:0]       queue_count,
   output logic             bank_valid,
-  output logic [1:0]       bank_tag
+  output logic [1:0]       bank_tag,
+
+  input  logic             saturated_clear,
+  output logic             saturated
 );
 
   localparam int STORED = 19;
@@ -70,6 +73,10 @@ module output_stage (
   logic                     pop;
   logic [15:0]              result_i;
   logic [15:0]              result_q;
+  logic                     overflow_i;
+  logic                     overflow_q;
+  logic                     saturation_event;
+  logic                     saturated_q;
 
   logic [1:0]               queue_count_q;
   logic                     queue_pop;
@@ -209,11 +216,15 @@ module output_stage (
   // Subtract the rounded leak and saturate
   assign {leak_real, leak_imag} = leak_q;
 
+  function automatic logic [16:0] leak_difference(input logic [15:0] value, input logic [16:0] leak);
+    // Fold the rounding bit into the carry at bit 0, which leaves one two-input adder.
+    leak_difference = 17'(({value[15], value, 1'b1} + {~leak[16], ~leak[16:1], ~leak[0]}) >> 1);
+  endfunction
+
   function automatic logic [15:0] subtract_leak(input logic [15:0] value, input logic [16:0] leak);
     logic [16:0] difference;
 
-    // Fold the rounding bit into the carry at bit 0, which leaves one two-input adder.
-    difference = 17'(({value[15], value, 1'b1} + {~leak[16], ~leak[16:1], ~leak[0]}) >> 1);
+    difference = leak_difference(value, leak);
     if (difference[16] != difference[15]) begin
       subtract_leak = difference[16] ? 16'h8000 : 16'h7fff;
     end else begin
@@ -221,8 +232,30 @@ module output_stage (
     end
   endfunction
 
+  function automatic logic leak_overflow(input logic [15:0] value, input logic [16:0] leak);
+    logic [16:0] difference;
+
+    difference = leak_difference(value, leak);
+    leak_overflow = difference[16] != difference[15];
+  endfunction
+
   assign result_i = subtract_leak(head_beat_i, leak_real);
   assign result_q = subtract_leak(head_beat_q, leak_imag);
+  assign overflow_i = leak_overflow(head_beat_i, leak_real);
+  assign overflow_q = leak_overflow(head_beat_q, leak_imag);
+
+  // Flag a saturated beat as it leaves the head
+  assign saturation_event = pop & (overflow_i | overflow_q);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      saturated_q <= 1'b0;
+    end else begin
+      saturated_q <= saturation_event | (saturated_q & ~saturated_clear);
+    end
+  end
+
+  assign saturated = saturated_q;
 
   // Queue into the output register and skid
   assign queue_pop = eq_valid & eq_ready;

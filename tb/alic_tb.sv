@@ -62,6 +62,8 @@ module alic_tb #(
   localparam int MAP_BURST_GAP = 35;
   localparam int OPEN_HOLD_AT = 36;
   localparam int OPEN_HOLD_CYCLES = 37;
+  localparam int RELEASE_AT = 38;
+  localparam int RELEASE_TRIALS = 2;
 
   // Case options
   localparam int OPTION_POINTER = 0;
@@ -76,8 +78,18 @@ module alic_tb #(
   // Cycles that the stalls test holds the FFT back inside a group, while the equalizer is held longer
   localparam int FFT_HOLD_CYCLES = 60;
 
+  // Cycles that the equalizer is held before a clock-stopping clear may go out, so that the output queue is full
+  // and the stall has frozen the beat at the FIFO head
+  localparam int RELEASE_SETTLE = 40;
+
+  // Cycles after a release without random equalizer stalls, so that the held beat pops in the planned cycle
+  localparam int RELEASE_QUIET = 4;
+
   // Cycles that the mapper still waits after the start that releases its held symbol
   localparam int MAP_HOLD_MARGIN = 8;
+
+  // Ring clock period, for the start of a later case
+  localparam longint RING_PERIOD_PS = 10000;
 
   // Ring cycles from a command's slot to its response while the FFT holds a group open. An idle core
   // answers in 6, and the rest covers earlier commands still in the FIFO and a frame that reads the table.
@@ -201,8 +213,10 @@ module alic_tb #(
   race_outcome_t race_outcome [0:SYMBOL_SIZE];
 
   // Run settings
+  string test_list;
   string test_name;
   string case_name;
+  string case_dir;
   int seed;
   real period_ns;
   real clock_high_ns;
@@ -327,6 +341,14 @@ module alic_tb #(
   bit clear_pending;
   longint clear_edge;
   int pulses;
+  realtime case_start;
+
+  // Equalizer releases timed against a clock-stopping clear
+  int release_trial;
+  bit release_holding;
+  longint release_since;
+  longint release_until;
+  int release_cycles;
 
   // Reporting
   task automatic fail(input string message);
@@ -369,6 +391,16 @@ module alic_tb #(
     return (value % 100) < stall_percent;
   endfunction
 
+  function automatic longint greatest_divisor(input longint a, input longint b);
+    longint remainder;
+    while (b != 0) begin
+      remainder = a % b;
+      a = b;
+      b = remainder;
+    end
+    return a;
+  endfunction
+
   // Clocks
   initial begin
     clk = 1'b0;
@@ -396,7 +428,7 @@ module alic_tb #(
     for (int index = 0; index < HEADER_SIZE; index++) begin
       header[index] = 32'h0;
     end
-    $readmemh({"tests/cases/", case_name, "/header.mem"}, header);
+    $readmemh({case_dir, "/", case_name, "/header.mem"}, header);
     fft_count = header[FFT_COUNT];
     map_count = header[MAP_COUNT];
     tim_count = header[TIM_COUNT];
@@ -408,16 +440,16 @@ module alic_tb #(
       $display("BENCH FAIL");
       $finish;
     end
-    $readmemh({"tests/cases/", case_name, "/fft.mem"}, fft_mem, 0, fft_count - 1);
-    $readmemh({"tests/cases/", case_name, "/eq.mem"}, eq_mem, 0, fft_count - 1);
-    $readmemh({"tests/cases/", case_name, "/eq_late.mem"}, eq_late_mem, 0, fft_count - 1);
-    $readmemh({"tests/cases/", case_name, "/map.mem"}, map_mem, 0, map_count - 1);
-    $readmemh({"tests/cases/", case_name, "/tim.mem"}, tim_mem, 0, tim_count - 1);
-    $readmemh({"tests/cases/", case_name, "/symbol.mem"}, need_mem, 0, symbol_count - 1);
-    $readmemh({"tests/cases/", case_name, "/ring_cmd.mem"}, command_mem, 0, ring_count - 1);
-    $readmemh({"tests/cases/", case_name, "/ring_rsp.mem"}, response_mem, 0, ring_count - 1);
-    $readmemh({"tests/cases/", case_name, "/ring_late.mem"}, response_late_mem, 0, ring_count - 1);
-    $readmemh({"tests/cases/", case_name, "/ring_slot.mem"}, slot_mem, 0, ring_count - 1);
+    $readmemh({case_dir, "/", case_name, "/fft.mem"}, fft_mem, 0, fft_count - 1);
+    $readmemh({case_dir, "/", case_name, "/eq.mem"}, eq_mem, 0, fft_count - 1);
+    $readmemh({case_dir, "/", case_name, "/eq_late.mem"}, eq_late_mem, 0, fft_count - 1);
+    $readmemh({case_dir, "/", case_name, "/map.mem"}, map_mem, 0, map_count - 1);
+    $readmemh({case_dir, "/", case_name, "/tim.mem"}, tim_mem, 0, tim_count - 1);
+    $readmemh({case_dir, "/", case_name, "/symbol.mem"}, need_mem, 0, symbol_count - 1);
+    $readmemh({case_dir, "/", case_name, "/ring_cmd.mem"}, command_mem, 0, ring_count - 1);
+    $readmemh({case_dir, "/", case_name, "/ring_rsp.mem"}, response_mem, 0, ring_count - 1);
+    $readmemh({case_dir, "/", case_name, "/ring_late.mem"}, response_late_mem, 0, ring_count - 1);
+    $readmemh({case_dir, "/", case_name, "/ring_slot.mem"}, slot_mem, 0, ring_count - 1);
 
     // Find symbol starts and the last command that each start waits for
     position = 0;
@@ -862,7 +894,16 @@ module alic_tb #(
       eq_hold_until = cycle + header[EQ_HOLD_CYCLES];
       $display("[%0d] equalizer stalled for %0d cycles", cycle, header[EQ_HOLD_CYCLES]);
     end
-    eq_ready = (cycle >= eq_hold_until) && !stalled(STREAM_EQ);
+
+    // Hold the equalizer until a clock-stopping clear has gone out, so that the next beat waits at the FIFO head
+    if (!release_holding && release_trial < RELEASE_TRIALS && header[RELEASE_AT + release_trial] != 0
+        && eq_next >= header[RELEASE_AT + release_trial]) begin
+      release_holding = 1;
+      release_since = cycle;
+      $display("[%0d] equalizer held at eq beat %0d for timed clear %0d", cycle, eq_next, release_trial);
+    end
+    eq_ready = (cycle >= eq_hold_until) && !release_holding && (cycle >= release_until)
+               && (cycle < release_until + RELEASE_QUIET || !stalled(STREAM_EQ));
   endtask
 
   always @(negedge clk) begin
@@ -1118,6 +1159,14 @@ module alic_tb #(
       if (!clock_enable && ring_cycle >= clock_restart) begin
         clock_enable = 1;
         retry_settle = ring_cycle + RETRY_SETTLE;
+
+        // Release the held equalizer a set number of core cycles after the restart
+        if (release_holding) begin
+          release_until = cycle + release_cycles;
+          release_holding = 0;
+          release_trial++;
+          $display("[ring %0d] core clock restarted, equalizer released %0d cycles later", ring_cycle, release_cycles);
+        end
         $display("[ring %0d] core clock restarted, %0d retries so far", ring_cycle, retried);
       end
     end
@@ -1134,6 +1183,9 @@ module alic_tb #(
       return 0;
     end
     if (slot[STOP_CLOCK] && outstanding() > 0) begin
+      return 0;
+    end
+    if (slot[STOP_CLOCK] && slot_mem[entry][31:20] != 0 && !(release_holding && cycle >= release_since + RELEASE_SETTLE)) begin
       return 0;
     end
     if (slot[GROUP_HOLD]) begin
@@ -1229,6 +1281,7 @@ module alic_tb #(
         if (slot_mem[entry][STOP_CLOCK]) begin
           clock_enable = 0;
           clock_restart = ring_cycle + header[STOP_CLOCK_CYCLES];
+          release_cycles = slot_mem[entry][31:20];
           $display("[ring %0d] core clock stopped to fill the command FIFO", ring_cycle);
         end
         if (slot_mem[entry][PULSE]) begin
@@ -1263,7 +1316,7 @@ module alic_tb #(
     lost_deadline = ring_cycle + 4;
   endtask
 
-  initial begin
+  always begin
     wait (running);
     if (header[CORE_RESET_CYCLES] != 0) begin
       wait (eq_next >= header[CORE_RESET_AT]);
@@ -1310,9 +1363,10 @@ module alic_tb #(
       end
       $display("[%0d] core reset released", cycle);
     end
+    wait (!running);
   end
 
-  initial begin
+  always begin
     wait (running);
     if (header[RING_RESET_CYCLES] != 0) begin
       wait (eq_next >= header[RING_RESET_AT]);
@@ -1344,6 +1398,7 @@ module alic_tb #(
       retry_settle = ring_cycle + RETRY_SETTLE;
       $display("[ring %0d] ring reset released, next command %0d goes out in the first cycle", ring_cycle, program_next);
     end
+    wait (!running);
   end
 
   // Watchdog
@@ -1351,7 +1406,7 @@ module alic_tb #(
     wait (running);
     forever begin
       #1000.0;
-      if ($realtime > 1000.0 * header[TIME_LIMIT_US] || $realtime - last_progress > 50000.0) begin
+      if ($realtime - case_start > 1000.0 * header[TIME_LIMIT_US] || $realtime - last_progress > 50000.0) begin
         fail($sformatf("watchdog: fft %0d/%0d eq %0d map %0d/%0d tim %0d/%0d ring %0d/%0d (next %0d), %0d outstanding",
                        fft_next, fft_count, eq_next, map_next, map_count, tim_next, tim_count,
                        done_prefix, ring_count, program_next, outstanding()));
@@ -1438,24 +1493,27 @@ module alic_tb #(
     end
   endtask
 
-  initial begin
-    clock_enable = 1;
-    period_ns = 0.889;
-    seed = 1;
-    test_name = "workload";
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    bypass_resets = $test$plusargs("test_mode=1");
-    clock_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    clock_low_ns = period_ns - clock_high_ns;
+  // Run one case from reset to its report
+  task automatic run_case();
+    longint period_ps;
+    longint common_ps;
+    longint now_ps;
     case_name = test_name == "stalls" ? "workload" : test_name;
+
+    // Start a later case where both clocks are back at their phase of time 0. In another phase the first command
+    // can reach the node in the edge at which the ring domain still sees the core reset.
+    if ($realtime > 0) begin
+      period_ps = longint'(clock_low_ns * 1000.0) + longint'(clock_high_ns * 1000.0);
+      common_ps = period_ps * RING_PERIOD_PS / greatest_divisor(period_ps, RING_PERIOD_PS);
+      now_ps = longint'($realtime * 1000.0);
+      #((((now_ps + common_ps - 1) / common_ps) * common_ps - now_ps) / 1000.0);
+    end
 
     // Clear bench state
     running = 0;
+    clock_enable = 1;
     core_reset_active = 0;
     ring_reset_active = 0;
-    errors = 0;
     cycle = 0;
     ring_cycle = 0;
     last_progress = 0;
@@ -1475,6 +1533,12 @@ module alic_tb #(
     clear_pending = 0;
     clear_edge = 0;
     pulses = 0;
+    case_start = $realtime;
+    release_trial = 0;
+    release_holding = 0;
+    release_since = 0;
+    release_until = 0;
+    release_cycles = 0;
     map_next = 0;
     map_floor = 0;
     map_shown = -1;
@@ -1610,6 +1674,38 @@ module alic_tb #(
       end
     end
     report();
+    running = 0;
+  endtask
+
+  initial begin
+    int first;
+    clock_enable = 1;
+    period_ns = 0.889;
+    seed = 1;
+    test_list = "workload";
+    case_dir = "tests/cases";
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    bypass_resets = $test$plusargs("test_mode=1");
+    clock_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clock_low_ns = period_ns - clock_high_ns;
+    errors = 0;
+
+    // Run the named cases in turn, and stop at the first that fails.
+    // A list lets one run hold several cases, since the sign-off takes twelve runs at most.
+    first = 0;
+    for (int position = 0; position <= test_list.len(); position++) begin
+      if (position == test_list.len() || test_list[position] == ",") begin
+        test_name = test_list.substr(first, position - 1);
+        first = position + 1;
+        if (errors == 0) begin
+          run_case();
+          $display("case %s done, %0d errors so far", case_name, errors);
+        end
+      end
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

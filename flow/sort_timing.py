@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Timing group order in the change's Liberty views
+# Timing group order in the Liberty views
 #
 # The view writer gives an input that is checked against both clocks (ring_rst_n) its two timing groups in either
 # order from one run to the next, while the rebuilt check compares groups in order. Each pin's timing groups are
