@@ -8,12 +8,14 @@ module async_fifo #(
 
   input  logic             write_clock,
   input  logic             write_reset,
+  input  logic             write_reset_q,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
   output logic             full,
 
   input  logic             read_clock,
   input  logic             read_reset,
+  input  logic             read_reset_q,
   input  logic             read_enable,
   output logic [WIDTH-1:0] read_data,
   output logic             empty
@@ -53,9 +55,10 @@ module async_fifo #(
     .data_out (write_gray_in_read)
   );
 
-  // Report full while the write end is in reset
+  // Report full while the write end is in reset.
+  // The flag takes the registered copy of the reset, so that every flop behind it decides from one sample.
   assign read_gray_wrapped = {~read_gray_in_write[ADDRESS_BITS:ADDRESS_BITS-1], read_gray_in_write[ADDRESS_BITS-2:0]};
-  assign full = write_reset || write_gray == read_gray_wrapped;
+  assign full = write_reset_q || write_gray == read_gray_wrapped;
   assign push = write_enable && !full;
   assign write_binary_next = write_binary + 1'b1;
 
@@ -93,8 +96,8 @@ module async_fifo #(
     assign storage[entry] = word;
   end
 
-  // Report empty while the read end is in reset
-  assign empty = read_reset || read_gray == write_gray_in_read;
+  // Report empty while the read end is in reset, from the registered copy as for full
+  assign empty = read_reset_q || read_gray == write_gray_in_read;
   assign pop = read_enable && !empty;
   assign read_binary_next = read_binary + 1'b1;
 

@@ -36,6 +36,8 @@ module control_unit #(
   logic        ring_reset;
   logic        core_end_reset;
   logic        ring_end_reset;
+  logic        core_end_reset_q;
+  logic        ring_end_reset_q;
   logic        core_running;
 
   logic        command_full;
@@ -63,6 +65,8 @@ module control_unit #(
     .ring_reset               (ring_reset),
     .core_end_reset           (core_end_reset),
     .ring_end_reset           (ring_end_reset),
+    .core_end_reset_q         (core_end_reset_q),
+    .ring_end_reset_q         (ring_end_reset_q),
     .core_end_running_in_ring (core_running)
   );
 
@@ -72,9 +76,8 @@ module control_unit #(
   ) u_ring_node (
     .ring_clk       (ring_clk),
     .ring_reset     (ring_reset),
-    .end_reset      (ring_end_reset),
+    .end_reset      (ring_end_reset_q),
     .core_running   (core_running),
-    .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -95,11 +98,13 @@ module control_unit #(
     .scan_en      (scan_en),
     .write_clock  (ring_clk),
     .write_reset  (ring_end_reset),
+    .write_reset_q   (ring_end_reset_q),
     .write_enable (command_push),
     .write_data   (command_write_data),
     .full         (command_full),
     .read_clock   (clk),
     .read_reset   (core_end_reset),
+    .read_reset_q    (core_end_reset_q),
     .read_enable  (command_pop),
     .read_data    (command_read_data),
     .empty        (command_empty)
@@ -113,11 +118,13 @@ module control_unit #(
     .scan_en      (scan_en),
     .write_clock  (clk),
     .write_reset  (core_end_reset),
+    .write_reset_q   (core_end_reset_q),
     .write_enable (response_push),
     .write_data   (response_write_data),
     .full         (response_full),
     .read_clock   (ring_clk),
     .read_reset   (ring_end_reset),
+    .read_reset_q    (ring_end_reset_q),
     .read_enable  (response_pop),
     .read_data    (response_read_data),
     .empty        (response_empty)
@@ -128,6 +135,7 @@ module control_unit #(
     .clk               (clk),
     .core_reset        (core_reset),
     .end_reset         (core_end_reset),
+    .end_reset_q       (core_end_reset_q),
     .scan_en           (scan_en),
     .command_empty     (command_empty),
     .command_data      (command_read_data),

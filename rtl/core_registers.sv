@@ -4,6 +4,7 @@ module core_registers (
   input  logic        clk,
   input  logic        core_reset,
   input  logic        end_reset,
+  input  logic        end_reset_q,
   input  logic        scan_en,
 
   input  logic        command_empty,
@@ -204,7 +205,7 @@ module core_registers (
     end
   end
 
-  assign response_push = state == RESPOND && !response_dropped && !end_reset;
+  assign response_push = state == RESPOND && !response_dropped && !end_reset_q;
   assign response_data = {response_error, command_address, response_value};
 
   // Write the control register

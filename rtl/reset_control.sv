@@ -10,6 +10,8 @@ module reset_control (
   output logic ring_reset,
   output logic core_end_reset,
   output logic ring_end_reset,
+  output logic core_end_reset_q,
+  output logic ring_end_reset_q,
   output logic core_end_running_in_ring
 );
 
@@ -70,6 +72,16 @@ module reset_control (
   // Hold each FIFO end until both sides have seen every reset end
   assign core_end_reset = core_reset || ring_reset_in_core || (|ring_side_in_core);
   assign ring_end_reset = ring_reset || core_reset_in_ring || (|core_side_in_ring);
+
+  // Register each end reset for the decisions at that end.
+  // The raw terms assert without an edge, so only flops that they clear may see them directly.
+  always_ff @(posedge clk) begin
+    core_end_reset_q <= core_end_reset;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_end_reset_q <= ring_end_reset;
+  end
 
   // Flag the core end as running
   always_ff @(posedge clk) begin

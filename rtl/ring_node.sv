@@ -7,7 +7,6 @@ module ring_node #(
   input  logic        ring_reset,
   input  logic        end_reset,
   input  logic        core_running,
-  input  logic        scan_en,
 
   input  logic        ring_in_valid,
   input  logic [51:0] ring_in_data,
@@ -38,16 +37,14 @@ module ring_node #(
   logic [11:0] in_address;
   logic [31:0] in_payload;
 
+  logic        in_first;
   logic        held_valid;
-  logic [45:0] held_word;
-  logic        held_clock;
-  logic        held_load;
 
   logic        is_command;
-  logic        matches_held;
   logic        can_take;
   logic        take;
   logic        refuse;
+  logic        refuse_first;
   logic        slot_free;
   logic        send_response;
 
@@ -69,37 +66,27 @@ module ring_node #(
   assign in_address = in_data[43:32];
   assign in_payload = in_data[31:0];
 
-  // Decide whether to take the command
-  assign is_command = in_valid && in_node == NODE && (in_op == OP_WRITE || in_op == OP_READ) && !in_retry && !in_error;
-  assign matches_held = held_word == {in_op, in_address, in_payload};
+  // Decide whether to take the command.
+  // A resent command keeps its retry flag, and the first retried one also carries the first flag in bit 46, so
+  // that a new command equal to it is never taken in its place. end_reset is a registered copy of the FIFO end
+  // reset, because the raw reset can assert just before an edge and must not steer these flops two ways.
+  assign in_first = in_retry && in_error;
+  assign is_command = in_valid && in_node == NODE && (in_op == OP_WRITE || in_op == OP_READ) && (in_retry || !in_error);
   assign can_take = core_running && !end_reset && !command_full;
-  assign take = is_command && can_take && (!held_valid || matches_held);
+  assign take = is_command && can_take && (!held_valid || in_first);
   assign refuse = is_command && !take;
 
   assign command_push = take;
   assign command_data = {in_op == OP_READ, in_address, in_payload};
 
-  // Keep the first retried word
-  assign held_load = refuse && !held_valid;
+  // Mark the first retried command, and keep the mark on it while it is refused again
+  assign refuse_first = !held_valid || in_first;
 
-  clock_gate #(
-    .LOAD (46)
-  ) u_held_gate (
-    .clk         (ring_clk),
-    .enable      (held_load),
-    .scan_en     (scan_en),
-    .gated_clock (held_clock)
-  );
-
-  always_ff @(posedge held_clock) begin
-    held_word <= {in_op, in_address, in_payload};
-  end
-
-  // Retry every later command until the held word is taken
+  // Retry every later command until the first retried one is taken
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       held_valid <= 1'b0;
-    end else if (held_load) begin
+    end else if (refuse) begin
       held_valid <= 1'b1;
     end else if (take) begin
       held_valid <= 1'b0;
@@ -122,7 +109,7 @@ module ring_node #(
     if (send_response) begin
       ring_out_data <= {NODE, 1'b0, response_data[44], OP_RESPONSE, response_data[43:0]};
     end else if (refuse) begin
-      ring_out_data <= {in_node, 1'b1, in_data[46:0]};
+      ring_out_data <= {in_node, 1'b1, refuse_first, in_data[45:0]};
     end else begin
       ring_out_data <= in_data;
     end

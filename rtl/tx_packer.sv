@@ -46,7 +46,7 @@ module tx_packer (
   logic             close_pending_q;
   logic             started_q;
   logic [1:0]       next_number_q;
-  logic [1:0]       skip_q;
+  logic [2:0]       skip_q;
   logic             dropping_q;
   logic [7:0][15:0] word_q;
   logic             upstream_symbol_q;
@@ -210,7 +210,7 @@ module tx_packer (
       end else if (!release_hold && (!open_q || flush_ready)) begin
         flush = open_q;
         end_symbol = open_q;
-        if (skip_q != 2'd0) begin
+        if (skip_q != 3'd0) begin
           consume = 1'b1;
           start_dropped = 1'b1;
         end else if (any_free) begin
@@ -236,7 +236,7 @@ module tx_packer (
       close_pending_q <= 1'b0;
       started_q <= 1'b0;
       next_number_q <= 2'd0;
-      skip_q <= 2'd0;
+      skip_q <= 3'd0;
       dropping_q <= 1'b0;
       upstream_symbol_q <= 1'b0;
       map_order_error_q <= 1'b0;
@@ -258,7 +258,7 @@ module tx_packer (
       end else if (end_symbol) begin
         open_q <= 1'b0;
       end
-      skip_q <= skip_q + skip_add - {1'b0, start_dropped};
+      skip_q <= skip_q + {1'b0, skip_add} - {2'b0, start_dropped};
       if (new_word) begin
         word_address_q <= head_index[10:3];
       end
@@ -272,7 +272,7 @@ module tx_packer (
   end
 
   assign upstream_symbol = upstream_symbol_q;
-  assign upcoming_number = next_number_q + skip_q;
+  assign upcoming_number = next_number_q + skip_q[1:0];
   assign map_order_error = map_order_error_q;
 
   // Collect points of the open word
