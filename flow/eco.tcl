@@ -69,7 +69,7 @@ if {[dict get $before_misses setup] < $trigger} {
 }
 
 # Repair hold to a margin of its own
-# The flow's HOLD_SLACK_MARGIN of 10 ps puts about 5,600 routed endpoints under repair, too many for an ECO.
+# The flow's HOLD_SLACK_MARGIN of 15 ps would put thousands of routed endpoints under repair (about 5,600 at 10 ps), too many for an ECO.
 if {[dict get $before_misses hold] < $trigger} {
   repair_timing -hold -hold_margin [setting ALIC_ECO_HOLD_MARGIN 5]
 }
