@@ -11,9 +11,10 @@ registered ``fft_ready``, made after flow run 16 missed the 150 ps
 port-to-port path from ``fft_index`` to ``fft_ready`` at SS. The testbench runs are named as in the testbench
 (``workload``, ``stalls``, ``gaps``, ``bursts``, ``reset_core``,
 ``reset_ring``, ``ring``, ``errors``, ``race``, ``rate``). IDs T come from the
-testbench itself. IDs E come from the review of release 1.2, which adds
+testbench itself. IDs E come from the review of release 1.2, which added
 ``STATUS.SATURATED`` as a metal-only change of release 1.1 (*Specification*,
-section Release 1.2).
+section STATUS.SATURATED). IDs F are faults found after release 1.2. F1 to F3
+are mended in the RTL of release 1.3, and F4 in the documents.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +279,7 @@ section Release 1.2).
      - Serious
      - ``make`` writes a design file for the patched copy with every path
        pointing into it (eco/write_design.py), and the change's
-       configuration signoff/alic_saturated.toml names that file. The
+       configuration eco/alic_saturated.toml names that file. The
        four-state check runs on the copy too.
      - The change's sign-off run, with bench, mutants, coverage, gate
        simulation and the rtl check judged on the copy
@@ -312,12 +313,53 @@ section Release 1.2).
        and a second ``XOR2x1`` is taken from the neighbouring grid cluster
        if one is missing.
      - The ECO's netlist edit record in runs/
+   * - F1
+     - The ring sent W1 (write ``CONTROL`` 1), W2 (write ``CONTROL`` 0), R1
+       to R4 (reads of ``TIMING``) and W3, equal to W1, and a 0.8 ns core
+       reset came just before W1 reached the node. W3 was taken in place of
+       the resent W1, the commands were executed as W3, W1, W2, R1 to R4, and
+       ``CONTROL`` read 0.
+     - Serious
+     - Bit 46 marks the first retried command, and the ring controller sends
+       retried words again as they came back. While a retry is pending the
+       node takes only the word with the retry and first flags set, and it
+       keeps no copy of the command.
+     - Bench case ``retry_order``
+   * - F2
+     - Words 0x1000 and 0x0000 released symbols 0 to 3 before the mapper had
+       started them, and 0xC000 then named 4 and 5. The 2-bit count of
+       symbols to drop wrapped, and symbol 0 was kept in place of 4.
+     - Serious
+     - The count of released symbols that the mapper has not started has
+       3 bits, so up to seven are dropped exactly.
+     - Bench case ``mapper_lag`` (lags of four to seven symbols)
+   * - F3
+     - The core reset reached the ring node's decisions without a register,
+       so one reset edge could be sampled two ways. ``held_valid`` was set
+       while the held word's clock gate missed its enable, and every command
+       was retried from then on until a ring reset.
+     - Serious
+     - The ring node and the FIFO flags decide from copies of the end resets
+       registered on their own clock. The raw resets reach only the flops
+       that they clear and the gating of the ports.
+     - Ring race simulation (tests/ring_race, ``make ring-race``) with
+       unequal enable and data delays
+   * - F4
+     - The documents gave one ``ring_clk`` period as the shortest reset in
+       test mode. With ``test_mode`` high the synchronized view of the core
+       reset takes over only on the second ``ring_clk`` edge inside the
+       pulse, so a pulse with one ring edge let the ring end out of reset
+       early.
+     - Moderate
+     - *Interface* and *Integration* state that a core or ring reset in test
+       mode must last longer than two ``ring_clk`` periods.
+     - ``reset_core`` with ``test_mode`` high
 
 Release 1.2
 -----------
 
 The review of release 1.2 worked through the patch and the planned netlist
-edit of *Specification*, section Release 1.2, and its failing cases are
+edit of the change (runs/eco_saturated.rst), and its failing cases are
 E1 to E5 above. The following were found sound on reading: the race between a write of
 1 and a new event, the clear in the write's own cycle, the reset, the gating
 of the event by the FIFO pop under a stall, and setup and hold on the two

@@ -223,7 +223,8 @@ the following.
 
 The timing unit and the mapper must restart with every core reset (see
 Obligations of the neighbouring blocks). In test mode the synchronizers are
-bypassed, and a core reset must then last at least one ``ring_clk`` period.
+bypassed, and a core or ring reset must then last longer than two
+``ring_clk`` periods.
 
 The ring node
 ~~~~~~~~~~~~~
@@ -234,6 +235,11 @@ its node number ``NODE``. ``NODE`` is a 4-bit parameter of ``alic``, 1 by
 default, and every node on the ring must have its own number. The hand-off
 views are built with the default, so if the chip needs another number you
 must rebuild the block with it before you use the views.
+
+A command that the node cannot take goes back on the ring with its retry
+flag set, and the first such command with bit 46 set as well. The ring
+controller must send these words again as they came back (see Obligations of
+the neighbouring blocks).
 
 Port timing
 -----------
@@ -321,20 +327,28 @@ The block relies on the following behaviour of the blocks around it.
        until it is accepted
    * - Mapper
      - Points of a symbol in strictly ascending ``map_index`` order, the first
-       with ``map_sos`` high. A symbol with no point in the band is sent as
-       one zero point. The last symbol of every burst ends with a point at
+       with ``map_sos`` high. A presented point is held, with ``map_valid``
+       high, until it is accepted. A symbol with no point in the band is sent
+       as one zero point. The last symbol of every burst ends with a point at
        index 2047 (a zero point where it has no data). After a core reset,
-       the next point sent is the first point of a new symbol
+       the next point sent is the first point of a new symbol. The mapper is
+       never more than seven symbols behind the timing unit's schedule
    * - Timing unit
      - One word for every downstream symbol, in symbol order, sent without
-       waiting for the mapper. The first word after a core reset belongs to
-       the first downstream symbol whose ``fft_sos`` beat is accepted after
-       the reset, and upstream numbering restarts at 0 with the first symbol
-       that the mapper sends after the reset. Numbers run modulo 4 across
-       bursts. A word with neither symbol present carries the number of the
-       next upstream symbol to start. From one word to the next the number
-       moves forward by at most two (``d`` of 0 to 2 in *Interface*, section
-       Timing word). Bit 13 is written 0
+       waiting for the mapper. A presented word is held, with ``tim_valid``
+       high, until it is accepted. The first word after a core reset belongs
+       to the first downstream symbol whose ``fft_sos`` beat is accepted
+       after the reset, and upstream numbering restarts at 0 with the first
+       symbol that the mapper sends after the reset. Numbers run modulo 4
+       across bursts. A word with neither symbol present carries the number
+       of the next upstream symbol to start in the timing unit's schedule,
+       which the mapper may not have sent yet. From one word to the next the
+       number moves forward by at most two (``d`` of 0 to 2 in *Interface*,
+       section Timing word). Bit 13 is written 0
+   * - Ring controller
+     - Retried words are sent again exactly as they came back, with the
+       retry and first flags as returned, in their original order and ahead
+       of any new command for this node (see *Interface*, section Retry)
    * - Software
      - The kernel and descriptor tables are loaded after power-up before
        cancellation is first enabled. Tables are written only while
@@ -479,7 +493,7 @@ or ``spare_07_flop``. To use a logic spare, you take the inputs that the fix
 needs off the cluster's tie net ``spare_NN_logic_low`` and connect them to
 the fix's nets, and connect the open output to the net that it must drive.
 Connect every input of a spare that you use, if need be by giving one net to
-two inputs (release 1.2 does so on an ``AO22x1`` used as an OR), because the
+two inputs (release 1.2 did so on an ``AO22x1`` used as an OR), because the
 spare check takes a tied input of a used spare for a fault. The logic spares and their tie
 net are dont_touch, so clear that flag on the cells and nets that you edit
 (``setDoNotTouch 0`` in OpenROAD) before you change their connections.
@@ -518,11 +532,14 @@ place, master and clock, with every input off the tie and every output
 loaded, and the other spares to the release's rules. Without the list it
 fails on every spare that the fix used.
 
-Release 1.2 is such a fix. Its scripts are in eco/: the patch of the RTL,
-model and testbench, the spares it uses (``eco/saturated_spares.txt``), the
-net tracing, the netlist edit and the hash of release 1.1's base layers.
-``make eco-signoff`` builds and signs it off, and runs/eco_saturated.rst
-records every pin that it moved.
+Release 1.2 was such a fix, on release 1.1's layout. Its scripts are in
+eco/: the patch of the RTL, model and testbench, the spares it used
+(``eco/saturated_spares.txt``), the net tracing, the netlist edit, the hash
+of release 1.1's base layers and the change's sign-off configuration. They
+stay outside the build and CI, and run at commit fe96dd3.
+runs/eco_saturated.rst records every pin that the change moved. Release 1.3
+is a new layout built from RTL that contains the change, with spare cells of
+its own.
 
 Power
 -----

@@ -162,7 +162,9 @@ with a beat that has ``fft_sos`` high. Every accepted beat leaves on the
   of a symbol whose timing word is in error, and for beats that arrive after
   a core reset and before the first ``fft_sos`` beat.
 
-The output values never depend on stalls on any port.
+The output values never depend on stalls on any port. ``eq_valid`` stays
+high, and ``eq_i``, ``eq_q``, ``eq_index`` and ``eq_sos`` unchanged, until
+the edge that transfers the beat.
 
 Once the FFT raises ``fft_valid``, it must keep it high and hold
 ``fft_i``, ``fft_q``, ``fft_index`` and ``fft_sos`` unchanged until the
@@ -185,9 +187,10 @@ group are processed together. A group is closed by its beat with
 ``index[2:0] = 7``, or by a presented beat that cannot join it: one in
 another lane group, one with ``fft_sos`` high, or one whose index is not
 above the previous accepted beat's index. The last case also sets the sticky
-status bit ``ORDER`` (a descending or a repeated index). The beat that closed
-the group starts a new one, even when it has the same ``index[11:3]``, and is
-processed normally.
+status bit ``ORDER`` (a descending or a repeated index). A beat with
+``fft_sos`` high is never compared with the beat before it, so it never sets
+``ORDER``. The beat that closed the group starts a new one, even when it has
+the same ``index[11:3]``, and is processed normally.
 
 A group that has been started but not closed is held open for as long as no
 beat is presented. The block does not time a group out.
@@ -201,7 +204,8 @@ of 8 is accepted in at most 15,360 cycles, counted from the edge that
 accepts its first beat to the edge that accepts its last. The latency of a
 beat, from the edge that accepts it on ``fft_*`` to the edge that transfers
 it on ``eq_*``, is at most 44 cycles in any run without stalls, whatever the
-pattern of indices.
+pattern of indices. Stalls here are ``eq_ready`` low and waits for the timing
+word or the upstream symbols. Gaps between FFT beats are not stalls.
 
 Upstream path
 -------------
@@ -221,9 +225,10 @@ A symbol is complete when either of these has happened:
 
 The mapper ends the last symbol of every burst with a point at index 2047,
 a zero point where it carries no data, so that the symbol completes without
-waiting for the next burst. A point whose index is not above the previous
-point of the same symbol is dropped and sets the sticky status bit
-``MAP_ORDER``.
+waiting for the next burst. A point whose index is not above the last point
+kept of the same symbol is dropped and sets the sticky status bit
+``MAP_ORDER``. After the points 50 and 45, for example, the point 47 is
+compared with 50.
 
 Upstream symbols are numbered modulo 4 in the order in which their
 ``map_sos`` beats are accepted, continuously across bursts. The first symbol
@@ -234,7 +239,9 @@ taken and dropped.
 ``map_ready`` can be low on any cycle, for example while no transmit
 buffer is free for a new symbol or while a completed symbol is zero-filled.
 A buffer is free once its symbol has been released (see *Timing word*
-below).
+below). A ``map_sos`` beat accepted while no transmit buffer is free waits in
+the block with the point after it. That symbol is counted, and that point
+checked for ``MAP_ORDER``, when a buffer is free.
 
 Timing word
 ~~~~~~~~~~~
@@ -259,7 +266,8 @@ reset.
      - Reserved, write 0, ignored
    * - 12:11
      - ``n``. With neither symbol present, the number of the next upstream
-       symbol to start
+       symbol to start in the timing unit's schedule, which the mapper may
+       not have sent yet
    * - 10:0
      - Boundary between A and B in the window, in units of two samples,
        kept in the ``TIMING`` register only
@@ -280,7 +288,12 @@ word taken, which is 0 after a core reset. With ``d = (m - base) mod 4``:
 
 A released symbol frees its buffer at once, even while its points are still
 arriving. The rest of its points, and every point of a released symbol that
-starts only after its release, are taken and dropped.
+starts only after its release, are taken and dropped. Points of a released
+symbol are dropped without the order check and never set ``MAP_ORDER``.
+
+At most seven upstream symbols may be released before their ``map_sos`` beat
+is accepted. The mapper may therefore run up to seven symbols behind the
+timing unit's schedule.
 
 The timing word, the wait and the release apply whether or not cancellation
 is enabled.
@@ -309,8 +322,9 @@ registered. A slot with
      - retry
      - Set by a node that could not take the command
    * - 46
-     - error
-     - Set in a response to a refused command
+     - error, first
+     - In a response, the error flag, set for a refused command. In a
+       retried command, the first flag, set in the first retried command
    * - 45:44
      - op
      - 1 write, 2 read, 3 response, 0 reserved
@@ -321,31 +335,40 @@ registered. A slot with
      - data
      - Write data, or read data in a response
 
-The node takes a word when it is valid, addressed to ``NODE``, has op 1 or
-2, and has the retry and error flags clear. Every other word passes
-unchanged. A taken command leaves an empty slot. The command goes through an
-eight-entry command FIFO to the core, which executes commands one at a time
-in order, and returns one response for each through an eight-entry response
-FIFO. The node puts each response into the next empty slot, its own freed
-slot included. A response has the node number, op 3, the command's address,
-the error flag as below, and as data the read value for a read or the
-written data for a write.
+A word is a command for the node when it is valid, addressed to ``NODE``,
+has op 1 or 2, and has the error flag clear or the retry flag set. The node
+takes each such command or retries it (see Retry below). Every other word
+passes unchanged. A taken command leaves an empty slot. The command goes
+through an eight-entry command FIFO to the core, which executes commands one
+at a time in order, and returns one response for each through an eight-entry
+response FIFO. The node puts each response into the next empty slot, its own
+freed slot included. A response has the node number, op 3, the command's
+address, the error flag as below, and as data the read value for a read or
+the write command's 32 data bits as sent.
 
 Retry
 ~~~~~
 
-A command is returned with its retry flag set, and has no effect, when:
+A command for the node is returned with its retry flag set, and has no
+effect, when:
 
 * the command FIFO is full,
 * the core, or the core end of either FIFO, is in reset, or
-* an earlier command has been retried and that first retried command has not
-  come round again.
+* an earlier command has been retried and the first retried command has not
+  yet come round again and been taken.
 
-The ring controller sends retried words again, with the retry flag clear and
-in their original order, ahead of any new command for this node. The
-node keeps the first retried word. Until a word equal to it in node, op,
-address and data arrives and is taken, every later command for this node is
-retried too, so accepted commands keep their program order.
+The first retried command comes back with bit 46 (first) set as well, and
+every later one with bit 46 clear. A first retried command that is refused
+again goes back with its first flag still set. The ring controller must send
+retried words again exactly as they came back, with both flags as returned,
+in their original order and ahead of any new command for this node.
+
+While a retry is pending, the node takes only the word that has both the
+retry and the first flag set, and retries every other command for it,
+including a new command equal to the retried one. Once that word has been
+taken, the later resent words (retry set, first clear) and then new commands
+are taken normally. Accepted commands therefore keep their program order. The
+node keeps no copy of the retried command.
 
 Register map
 ~~~~~~~~~~~~
@@ -373,13 +396,14 @@ Register map
    * - 0x800
      - ``CONTROL``
      - RW
-     - Bit 0 is the cancellation enable request. Reset 0
+     - Bit 0 is the cancellation enable request. Bits 31:1 read 0. Reset 0
    * - 0x801
      - ``STATUS``
      - RO, W1C
      - Bit 0 ``APPLIED``, the enable in force (read only). Sticky bits, each
        cleared by writing 1: bit 1 ``ORDER``, bit 2 ``RELEASED``, bit 3
-       ``MAP_ORDER``, bit 4 ``SATURATED`` (from release 1.2). Reset 0
+       ``MAP_ORDER``, bit 4 ``SATURATED`` (from release 1.2). Bits 31:5
+       read 0. Reset 0
    * - 0x802
      - ``TIMING``
      - RO
@@ -391,7 +415,9 @@ Register map
    * - 0x804
      - ``US_COUNT``
      - RO
-     - Upstream symbols started since the core reset, modulo 2^32
+     - Upstream symbols started since the core reset, modulo 2^32. A
+       symbol counts when the block starts it in a transmit buffer or drops
+       it as released, so dropped symbols count
 
 ``SATURATED`` is set in the cycle after a beat leaves the subcarrier FIFO for
 the output queue with its I or Q result saturated, that is, when the
@@ -442,6 +468,8 @@ Outcomes where requests meet
        next. No symbol sees a mixture
    * - Commands retried after a full FIFO
      - Executed in program order, as under *Retry*
+   * - A new command equal to a retried one
+     - Retried, and executed after the retried commands, in program order
    * - Two commands to the same address
      - Executed in the order in which they were taken
    * - Timing word against the mapper's points
@@ -449,9 +477,9 @@ Outcomes where requests meet
        symbols that it names. The frames wait for both
    * - Timing word that names a released symbol (``d = 3``)
      - Zero leakage for that downstream symbol, ``RELEASED`` set
-   * - Downstream index not above the previous one
+   * - Downstream index not above the previous one of the same symbol
      - The beat starts a new group, ``ORDER`` set, the beat is processed
-   * - Upstream index not above the previous one
+   * - Upstream index not above the last one kept of the same symbol
      - The point is dropped, ``MAP_ORDER`` set
    * - ``STATUS`` write with bit 4 set against a saturated beat leaving the
        subcarrier FIFO in the same cycle
@@ -476,6 +504,11 @@ A core reset alone:
   end of both FIFOs has left reset, which is never before the ring domain has
   seen the core reset end.
 
+In the ring cycle in which a core reset asserts, the ring node still decides
+from the reset state registered at the start of that cycle. A command that it
+takes in that cycle is discarded with the command FIFO's contents and gets no
+response. A response that it sends in that cycle still goes out whole.
+
 A ring reset alone:
 
 * drives ``ring_out_valid`` low, discards both FIFOs' contents, and clears
@@ -486,14 +519,13 @@ A ring reset alone:
 
 A domain leaves reset on the second edge of its own clock after its reset
 input rises, because the reset synchronizers release after two flops. The
-ring node drops every word that arrives before then, and the core readies
-stay low until then.
+ring node drops every word sampled up to and including the edge on which its
+domain leaves reset, and takes or passes the word sampled on the next edge.
+The core readies stay low until the core domain has left reset.
 
 After either reset ends, the block accepts a transfer on the first cycle in
-which its ready is high, the ring node takes or passes the word of the first
-slot after its domain has left reset, and every port works normally from
-then on.
+which its ready is high, and every port works normally from then on.
 
-In test mode (``test_mode`` high) the reset synchronizers are bypassed, so a
-core reset must then last at least one ``ring_clk`` period for the FIFO ends
-to clear together.
+In test mode (``test_mode`` high) the reset synchronizers are bypassed, and a
+core or ring reset must then last longer than two ``ring_clk`` periods for the
+FIFO ends to clear together.

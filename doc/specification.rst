@@ -15,7 +15,7 @@ macros. Everything that can be seen at the ports and registers is specified in
 
 The RTL is frozen at the content of rtl/ in commit f4ff27e. From then on, a
 change to the RTL needs a reason from a report, a review or a failing test,
-and that reason is recorded in *Design review*. Two changes have been made
+and that reason is recorded in *Design review*. Six changes have been made
 since the freeze:
 
 .. list-table::
@@ -33,9 +33,20 @@ since the freeze:
      - Design review finding B2, and the clock tree of flow run 16, which put
        two buffer levels under every 32-flop gate (run record *Clock tree
        insertion delay*)
+   * - ``STATUS`` bit 4 ``SATURATED`` (see STATUS.SATURATED)
+     - Saturation of the output was not visible to software. Reviewed as E1
+       to E5 in *Design review*
+   * - The ring node recognizes the resent first retried command by its
+       flags (see Control ring and registers)
+     - Design review finding F1
+   * - The count of released symbols that the mapper has not started has
+       3 bits (see Transmit buffer and alignment)
+     - Design review finding F2
+   * - The ring node and the FIFO flags decide from registered copies of the
+       end resets (see Resets)
+     - Design review finding F3
 
-Release 1.2 adds one more change as a patch of release 1.1, which section
-Release 1.2 describes.
+Release 1.3 is a new layout of the RTL with all six changes.
 
 Arithmetic
 ----------
@@ -391,9 +402,12 @@ when the mapper runs behind the downstream side:
 
 * A release frees a buffer even when its symbol is still being filled. The
   packer then drops the rest of that symbol's points.
-* A symbol that starts while no buffer is in use and whose number is behind
-  ``base`` (``(number - base) mod 4 = 3``) is taken and dropped, because no
-  word can name it any more.
+* The packer counts the released symbols that the mapper has not started,
+  up to seven. A word that releases symbols beyond the next symbol that the
+  mapper will start adds them to the count. Each ``map_sos`` beat accepted
+  while the count is above zero starts a symbol that is taken and dropped,
+  and lowers the count by one. Symbols are numbered modulo 4, and the count
+  keeps the numbering exact for up to seven symbols behind.
 
 Three buffers never deadlock. A word is taken when the first beat of a
 downstream symbol is accepted, which depends on the FFT and the timing unit
@@ -428,11 +442,13 @@ Control ring and registers
 The ring node runs on ``ring_clk`` and forwards one ring word per cycle from
 ``ring_in_*`` to ``ring_out_*``. It takes the commands addressed to its node
 number ``NODE`` and passes every other word unchanged, whatever the core is
-doing. Commands cross to the core through an asynchronous FIFO of eight
-entries with Gray pointers, and responses come back through a second one of
-the same depth. The core executes one command at a time and only when the
-response FIFO has room. The retry rules, the response format and the
-register map are in *Interface*, sections Control ring and Register map.
+doing. It recognizes the resent first retried command by its retry and first
+flags, and keeps no copy of the retried command. Commands cross to the core
+through an asynchronous FIFO of eight entries with Gray pointers, and
+responses come back through a second one of the same depth. The core
+executes one command at a time and only when the response FIFO has room. The
+retry rules, the response format and the register map are in *Interface*,
+sections Control ring and Register map.
 
 .. list-table:: Storage behind the registers
    :header-rows: 1
@@ -485,6 +501,15 @@ two core periods after ``rst_n`` rises, so it can never see the old write
 pointer against its cleared read pointer. The node stops retrying about two
 ring periods later again.
 
+The ring node and the ring-side full and empty flags of both FIFOs decide from
+a copy of the ring end's reset registered on ``ring_clk``. The core-side full
+and empty flags and the response push decide from a copy of the core end's
+reset registered on ``clk``. An asynchronously asserted reset must be sampled
+by one register before it steers several flops, because otherwise one reset
+edge can be seen by some of them and missed by others. The raw reset terms
+reach only the flops that they clear and the gating of ``ring_out_valid``
+and the readies.
+
 ``fft_ready``, ``map_ready`` and ``tim_ready`` are ANDed with the core's
 synchronized reset. Registers other than the synchronizers use synchronous
 reset, because no ASAP7 scan flip-flop has an asynchronous one, and datapath
@@ -531,6 +556,10 @@ Clocks and modes
      - 1
      - 1
      - Scan shift at 200 MHz on both clocks
+
+With ``test_mode`` high and ``scan_en`` low (scan capture) the block works as
+in ``func``, except that ``rst_n`` and ``ring_rst_n`` act directly (see
+*Interface*, section Resets).
 
 The two clocks are asynchronous. Every signal that crosses between them is a
 Gray pointer, a FIFO entry read behind its pointer, a reset into a
@@ -759,15 +788,14 @@ synchronous reset when it needs one. The fix feeds its ``D`` through a spare
 gate with the domain's synchronized reset (``core_reset`` or ``ring_reset``,
 active high), for example a ``NOR2x1`` of the inverted data and the reset.
 
-Release 1.2
------------
+STATUS.SATURATED
+----------------
 
-Release 1.2 adds bit 4 ``SATURATED`` to ``STATUS``, read only and cleared by
-writing 1 like the other sticky bits. The subtract stage saturates each
-difference to 16 bits without a trace. A kernel table loaded at the wrong
-scale, or a leakage estimate that overshoots, therefore clips subcarriers
-while nothing at the ports or in the registers shows it. With the bit, your
-software can see that the output was clipped and check the tables.
+``STATUS`` bit 4 ``SATURATED`` is read only and cleared by writing 1 like the
+other sticky bits. The subtract stage saturates each difference to 16 bits,
+so a kernel table loaded at the wrong scale, or a leakage estimate that
+overshoots, clips subcarriers without a sign at the ports. The bit lets your
+software see that the output was clipped and check the tables.
 
 .. list-table:: ``STATUS.SATURATED``
    :header-rows: 1
@@ -788,28 +816,13 @@ software can see that the output was clipped and check the tables.
    * - Any other cycle
      - Held
 
-The change came after the RTL freeze and must fit release 1.1's base
-layers, so it is made in the metal and via layers of release 1.1 with its
-spare cells (see Spare cells). The overflow event and the sticky register are
-built at the output stage's cluster ``spare_17``, whose flop
-``spare_17_flop`` is already a leaf of the ``core_clk`` tree and a member of
-a scan chain. ``SDFHx1`` has only ``QN``, and the flop holds the true value,
-so a spare inverter on ``QN`` gives ``SATURATED`` and drives both the hold
-term and the net to the control unit. The read value's bit 4 and the
-inverted ``command_value[4]`` are formed at the control unit's cluster
-``spare_07``. The clear term comes from the ``NAND2x1`` of ``spare_09``, on
-the way, and the buffers of ``spare_11``, halfway, repeat the two long nets,
-which start at x1 and x2 cells. The read term includes "not in the
-``TABLE`` state", so that the response register's next state equals the
-RTL's in every state and the equivalence check needs no invariant.
-
-Release 1.1's RTL, flow and sign-off configuration stay as they are. The
-change is kept as a patch, eco/saturated.patch, which ``make eco-copy``
-applies to a copy of the sources under build/eco/saturated. The bench,
-mutants, coverage, four-state check, gate simulation and equivalence of the
-change all run on that copy, and its sign-off configuration is
-signoff/alic_saturated.toml. The review of the change is recorded in
-*Design review*, section Release 1.2.
+Release 1.2 made the change in the metal and via layers of release 1.1 with
+twelve of its spare cells (see Spare cells). The sticky register was the
+spare flop of the output stage's cluster ``spare_17``, read through a spare
+inverter on its ``QN``, and the read value's bit 4 was formed at the control
+unit's cluster ``spare_07``. In release 1.3 the bit is part of the RTL and of
+the layout. Release 1.2's scripts are described in *Integration*,
+section Late fixes, and its review in *Design review*, section Release 1.2.
 
 Power grid
 ----------
@@ -862,13 +875,13 @@ Die
      - 194 by 97 um
      - 212.5 by 106.3 um
 
-The first synthesis (flow run 1) gave 40,687 cells. The measured column is
-the current RTL, and the die is sized from its synthesized netlist by the
-floorplan script at every run. After placement the block holds 42,515
-cells, of which 38,347 are logic and the rest taps and ties, against the
-requirement's estimate of 50,000 placed cells. The macro area is fixed by the
-LEF outlines: three 16.72 by 84 um transmit buffers, two 16.72 by 42 um kernel
-SRAMs and one 8.36 by 42 um descriptor SRAM. The 84 um macros leave a strip of
+The first synthesis (flow run 1) gave 40,687 cells. The die of flow run 13
+is kept as the fixed outline of 212.544 by 106.272 um. After placement
+in flow run 13 the block held 42,515 cells, of which 38,347 were logic and the
+rest taps and ties, against the requirement's estimate of 50,000 placed
+cells. The macro area is fixed by the LEF outlines: three 16.72 by 84 um
+transmit buffers, two 16.72 by 42 um kernel SRAMs and one 8.36 by 42 um
+descriptor SRAM. The 84 um macros leave a strip of
 about 18 um south of them for the subcarrier path and the ring node, after
 their 1.08 um halo.
 
@@ -1195,7 +1208,7 @@ differ from the others only in the case ``race``, where a ``CONTROL`` write
 may land either side of a start of symbol. The bench then accepts either
 value, as long as no symbol mixes the two.
 
-``model/make_cases.py`` writes the nine cases from the model, and
+``model/make_cases.py`` writes the cases from the model, and
 ``make cases`` checks that they come out unchanged. To write them
 elsewhere, set the folder before you call it:
 
@@ -1206,8 +1219,10 @@ elsewhere, set the folder before you call it:
    $ diff -r /path/to/cases tests/cases && echo identical
 
 ``model/run_model.py``, run on each case that has no core reset (every case
-but ``reset_core``), reproduces that case's ``eq.mem`` and ``ring_rsp.mem``
-exactly, apart from the title line that marks a generated file. To run your own vectors through the testbench, write them as a case
+but ``reset_core``, ``retry_order`` and ``saturated``), reproduces that
+case's ``eq.mem`` and ``ring_rsp.mem`` exactly, apart from the title line
+that marks a generated file. To run your own vectors through the testbench,
+write them as a case
 of ``model/make_cases.py`` (the class ``Case`` adds ``header.mem``,
 ``symbol.mem`` and the slots), put the folder under ``tests/cases/``, and
 add ``+test=NAME`` to the bench runs in ``design.json`` before
