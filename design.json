@@ -67,11 +67,11 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=4",
       "+test=gaps",
-      "+test=bursts +seed=2",
+      "+test=bursts,mapper_lag +seed=2",
       "+test=reset_core",
       "+test=reset_core +test_mode=1",
       "+test=reset_ring",
-      "+test=ring +seed=3",
+      "+test=ring,retry_order +seed=3",
       "+test=errors,saturated +seed=5",
       "+test=race",
       "+test=rate"

@@ -45,10 +45,14 @@ HEADER = [
     "map_hold_symbol", "map_hold_from", "stall_hold_at", "stall_hold_cycles",
 ]
 
-# Later fields, left out of the cases that leave them all at zero. The bench reads a missing field as zero.
-LATE_HEADER = ["map_period", "map_burst", "map_burst_gap", "open_hold_at", "open_hold_cycles",
-               "release_at", "release_again_at"]
-HEADER += LATE_HEADER
+# Later fields in groups, each group left out, with the groups after it, when a case leaves them all at zero.
+# The bench reads a missing field as zero.
+LATE_HEADER = [
+    ["map_period", "map_burst", "map_burst_gap", "open_hold_at", "open_hold_cycles", "release_at", "release_again_at"],
+    ["twin_retries"],
+]
+for group in LATE_HEADER:
+    HEADER += group
 
 # Cycles of one 20 us symbol at 889 ps
 SYMBOL_CYCLES = 22497
@@ -73,6 +77,7 @@ class Case:
         self.eq_late = []
         self.race_model = None
         self.map = []
+        self.map_waits = {}
         self.tim = []
         self.ring = []
         self.needs = []
@@ -210,6 +215,10 @@ class Case:
             self.symbol_ends.append(len(self.map))
             self.symbol_last.append(points[-1][0])
 
+    def hold_map(self, symbol):
+        """Hold the next map point until downstream symbol `symbol` has started and taken its word."""
+        self.map_waits[len(self.map)] = symbol
+
     def loose_points(self, points):
         for index, point_i, point_q in points:
             self.map.append((0, index, point_i, point_q))
@@ -264,6 +273,13 @@ class Case:
             boundary = self.random.getrandbits(11)
             self.tim.append((present_a << 15) | (present_b << 14) | ((number % 4) << 11) | boundary)
         for word in self.tim[self.phase_tim:]:
+            self.model.tim_word(word)
+
+    def timing_words(self, words):
+        """Timing words given as (A, B, n, boundary), for a timing unit that runs ahead of the mapper."""
+        for present_a, present_b, number, boundary in words:
+            word = (present_a << 15) | (present_b << 14) | ((number % 4) << 11) | boundary
+            self.tim.append(word)
             self.model.tim_word(word)
 
     def named(self, word):
@@ -363,12 +379,18 @@ class Case:
                 for line in lines:
                     handle.write(line + "\n")
 
-        fields = HEADER if any(self.header[key] for key in LATE_HEADER) else HEADER[:-len(LATE_HEADER)]
+        length = len(HEADER) - sum(len(group) for group in LATE_HEADER)
+        fields = HEADER[:length]
+        for group in LATE_HEADER:
+            length += len(group)
+            if any(self.header[key] for key in HEADER[length - len(group):]):
+                fields = HEADER[:length]
         emit("header.mem", ["%08x // %s" % (self.header[key], key) for key in fields])
         emit("fft.mem", ["%012x" % pack_fft(*beat) for beat in self.fft])
         emit("eq.mem", ["%012x" % pack_fft(*beat) for beat in self.eq])
         emit("eq_late.mem", ["%012x" % pack_fft(*beat) for beat in self.eq_late])
-        emit("map.mem", ["%07x" % pack_map(*beat) for beat in self.map])
+        emit("map.mem", ["%07x" % (pack_map(*beat) | (self.map_waits.get(position, -1) + 1) << 28)
+                         for position, beat in enumerate(self.map)])
         emit("tim.mem", ["%04x" % word for word in self.tim])
         emit("symbol.mem", ["%06x" % need for need in self.needs])
         emit("ring_cmd.mem", ["%013x" % entry["word"] for entry in self.ring])
@@ -963,9 +985,108 @@ def saturated():
     return case
 
 
+def retry_program(case, slot, flags):
+    """W1 and W3 write CONTROL 1, W2 writes 0 and four reads of TIMING lie between, then CONTROL is read.
+    Executed in order, CONTROL ends at 1. Taking W3 in the place of W1 leaves it at 0."""
+    program = [(OP_WRITE, CONTROL, 1), (OP_WRITE, CONTROL, 0)] + [(OP_READ, TIMING, 0)] * 4 + [(OP_WRITE, CONTROL, 1)]
+    for number, (op, address, data) in enumerate(program):
+        case.command(op, address, data, slot=slot, flags=BURST | (flags if number == 0 else 0))
+    if case.ring[-1]["word"] != case.ring[-7]["word"]:
+        raise RuntimeError("%s: W3 differs from W1" % case.name)
+    case.read(CONTROL, slot=slot)
+
+
+def retry_order():
+    """A new command equal to the first retried one, which must be retried too until the resent word is taken."""
+    case = Case("retry_order", 12)
+    zones = [14, 29]
+    for zone in zones:
+        case.load_zone(zone, case.taps(), case.taps())
+    case.load_band(range(0, 32), zones, enable_share=1.0, spread=True)
+    case.write(CONTROL, 1)
+    windows, upstream = regular_timeline(4, 2)
+    case.add_upstream([case.sparse_points(300) for _ in upstream])
+    case.add_timing(windows, upstream)
+    for _ in windows:
+        case.add_symbol(range(0, 256))
+    end = len(case.needs)
+    case.feed_map(len(case.map))
+
+    # Retry started by a core reset. A word for another node in the slot before W1 starts a short pulse, so that
+    # the reset asserts 9.5 ns before W1 reaches the node and W1 comes back retried. The node leaves reset within
+    # four ring cycles, so W3, six slots after W1, arrives after that and before W1 comes round again.
+    case.foreign(ring_word(2, OP_WRITE, CONTROL, 0), slot=end, flags=BURST | PULSE)
+    case.run_commands(end)
+    case.model.reset_core()
+    retry_program(case, end, 0)
+
+    # Retry started by a full command FIFO. The clock stops with the first of eight reads, which fill the FIFO, so
+    # W1 comes back retried. The clock restarts while W2 to R4 pass, so that W3 finds room in the FIFO.
+    reads = [STATUS, TIMING, DS_COUNT, US_COUNT, CONTROL, 0x400 + 3, kernel_address(0, zones[0], 5), STATUS]
+    for number, address in enumerate(reads):
+        case.read(address, slot=end, flags=BURST | (STOP_CLOCK if number == 0 else 0))
+    retry_program(case, end, 0)
+    case.final_reads(slot=end)
+    case.finish()
+    case.header["stop_clock_cycles"] = 11
+    case.header["options"] = OPTION_PROBE
+    case.header["twin_retries"] = 2
+    return case
+
+
+def mapper_lag():
+    """Upstream symbols released before the mapper sends them: four as in the fault, then five, six and seven."""
+    case = Case("mapper_lag", 13)
+    zones = [11, 24]
+    for zone in zones:
+        case.load_zone(zone, case.taps(), case.taps())
+    case.load_band(range(0, 64), zones, enable_share=1.0, spread=True)
+    case.write(CONTROL, 1)
+
+    # Each round: words with neither symbol present release the symbols still buffered and then `lag` symbols
+    # that the mapper has not sent, at most two a word. The mapper waits until the last of them has been taken,
+    # then sends the released symbols, which are dropped, and three more: the next word names the first two
+    # (A and B) and the word after it the last two.
+    base = 0
+    sent = 0
+    for lag, points, first in ((4, 1500, 0), (5, 150, 8), (6, 150, 8), (7, 150, 8)):
+        target = sent + lag
+        numbers = [sent] if base < sent else []
+        number = sent
+        while number < target:
+            number = min(number + 2, target)
+            numbers.append(number)
+        boundary = (lambda: 0) if lag == 4 else (lambda: case.random.getrandbits(11))
+        words = [(0, 0, number, boundary()) for number in numbers]
+        words += [(1, 1, target, boundary()), (1, 1, target + 1, boundary())]
+        case.hold_map(len(case.needs) + len(numbers) - 1)
+        if lag == 4:
+            symbols = [case.sparse_points(points) for _ in range(target + 3 - sent)]
+        else:
+            symbols = [case.sparse_points(points, 0, 639) for _ in range(target + 3 - sent)]
+        case.add_upstream(symbols)
+        case.timing_words(words)
+        for number in range(len(numbers)):
+            case.add_symbol(range(0, first + 5 + number))
+        if case.base != target:
+            raise RuntimeError("mapper_lag: base %d after the gap words, expected %d" % (case.base, target))
+        case.add_symbol(range(0, 300), wait=False)
+        case.add_symbol(range(0, 300))
+        base = target + 1
+        sent = target + 3
+    if [word for word in case.tim[:4]] != [0x1000, 0x0000, 0xC000, 0xC800]:
+        raise RuntimeError("mapper_lag: first words %r" % ["%04x" % word for word in case.tim[:4]])
+    case.final_reads()
+    case.finish()
+    if case.ring[-1]["response"] & 0xFFFFFFFF != sent:
+        raise RuntimeError("mapper_lag: US_COUNT %d, expected %d" % (case.ring[-1]["response"] & 0xFFFFFFFF, sent))
+    return case
+
+
 def main():
     print("writing cases to tests/cases")
-    cases = [workload(), gaps(), bursts(), reset_core(), reset_ring(), ring(), errors(), race(), rate(), saturated()]
+    cases = [workload(), gaps(), bursts(), reset_core(), reset_ring(), ring(), errors(), race(), rate(), saturated(),
+             retry_order(), mapper_lag()]
     for case in cases:
         case.write_files()
     print("%d cases written" % len(cases))

@@ -2,7 +2,7 @@
 
 import sys
 
-from alic_model import (Alic, ModelError, CONTROL, STATUS, TIMING, DS_COUNT, OP_READ, OP_WRITE,
+from alic_model import (Alic, ModelError, CONTROL, STATUS, TIMING, DS_COUNT, US_COUNT, OP_READ, OP_WRITE,
                         ORDER, RELEASED, MAP_ORDER, SATURATED, accumulate, ring_word, round_leak, sat16,
                         split_ring_word)
 
@@ -250,6 +250,52 @@ def test_saturated():
     check("rails without leak leave the flag clear", read(model, STATUS)["data"], 0)
 
 
+def test_mapper_lag():
+    print("upstream symbols released before the mapper sends them")
+    zero = [(0, 0)] * 16
+    taps_a = list(zero)
+    taps_b = list(zero)
+    taps_a[8] = (2047, 0)
+    taps_b[8] = (0, 2047)
+    for lag in range(1, 8):
+        model = Alic()
+        load_zone(model, 3, taps_a, taps_b)
+        write(model, 0x400, (3 << 16) | (1 << 12))
+        write(model, CONTROL, 1)
+
+        # Words with neither symbol present move n forward by two at most, before the mapper sends anything
+        number = 0
+        while number < lag:
+            number = min(number + 2, lag)
+            model.tim_word(timing_word(0, 0, number % 4))
+            model.fft_beat(1, 5, 0, 0)
+        model.tim_word(timing_word(1, 1, lag % 4))
+
+        # Upstream symbol s carries point 5 = (s + 1, -(s + 1)), the last one ends at 2047
+        points = []
+        for symbol in range(lag + 2):
+            points.append({5: (symbol + 1, -(symbol + 1))})
+            if symbol == lag + 1:
+                points[-1][2047] = (0, 0)
+            send_symbol(model, points[-1])
+        beat = model.fft_beat(1, 5, 0, 0)
+
+        def leak(symbol_a, symbol_b):
+            arrays = []
+            for symbol in (symbol_a, symbol_b):
+                array = [(0, 0)] * 2048
+                array[5] = points[symbol][5]
+                arrays.append(array)
+            acc_i, acc_q = accumulate(5, 0, taps_a, taps_b, *arrays)
+            return (-round_leak(acc_i)) & 0xFFFF, (-round_leak(acc_q)) & 0xFFFF
+
+        check("lag %d: A and B are upstream symbols %d and %d" % (lag, lag, lag + 1), beat[2:], leak(lag, lag + 1))
+        if lag >= 4:
+            check("lag %d: not the symbols of the same numbers modulo 4" % lag, beat[2:] != leak(lag - 4, lag - 3), True)
+        check("lag %d: US_COUNT counts the dropped symbols" % lag, read(model, US_COUNT)["data"], lag + 2)
+        check("lag %d: RELEASED clear" % lag, read(model, STATUS)["data"], 1)
+
+
 def main():
     test_rounding()
     test_single_tap()
@@ -259,6 +305,7 @@ def main():
     test_ring()
     test_order()
     test_saturated()
+    test_mapper_lag()
     if failures:
         print("%d model checks failed" % failures)
         return 1

@@ -9,7 +9,7 @@ module alic_tb #(
   localparam int TIM_SIZE = 256;
   localparam int RING_SIZE = 2048;
   localparam int SYMBOL_SIZE = 256;
-  localparam int HEADER_SIZE = 40;
+  localparam int HEADER_SIZE = 48;
   localparam int DETAIL_LIMIT = 12;
   localparam int COMMAND_LIMIT = 4;
 
@@ -64,6 +64,7 @@ module alic_tb #(
   localparam int OPEN_HOLD_CYCLES = 37;
   localparam int RELEASE_AT = 38;
   localparam int RELEASE_TRIALS = 2;
+  localparam int TWIN_RETRIES = 40;
 
   // Case options
   localparam int OPTION_POINTER = 0;
@@ -113,6 +114,7 @@ module alic_tb #(
   localparam int STREAM_RING = 4;
 
   localparam logic [51:0] RETRY_BIT = 52'h1 << 47;
+  localparam logic [51:0] FIRST_BIT = 52'h1 << 46;
   localparam int NOTHING = -1;
   localparam int FILLER = -2;
 
@@ -195,7 +197,8 @@ module alic_tb #(
   logic [44:0] fft_mem [0:FFT_SIZE-1];
   logic [44:0] eq_mem [0:FFT_SIZE-1];
   logic [44:0] eq_late_mem [0:FFT_SIZE-1];
-  logic [27:0] map_mem [0:MAP_SIZE-1];
+  // Map points: bits 27:0 the point, bits 39:28 one more than the downstream symbol whose start the point waits for
+  logic [39:0] map_mem [0:MAP_SIZE-1];
   logic [15:0] tim_mem [0:TIM_SIZE-1];
   logic [23:0] need_mem [0:SYMBOL_SIZE-1];
   logic [51:0] command_mem [0:RING_SIZE-1];
@@ -305,6 +308,9 @@ module alic_tb #(
   entry_state_t entry_state [0:RING_SIZE-1];
   bit lost_allowed [0:RING_SIZE-1];
   int retry_queue [$];
+  logic [51:0] retry_word [RING_SIZE];
+  int twin_of [0:RING_SIZE-1];
+  int twin_retries;
   longint retry_due [$];
   longint resend_hold;
   longint retry_settle;
@@ -830,6 +836,13 @@ module alic_tb #(
   // Hold the mapper until the start that releases the symbol it would begin
   function automatic bit map_held();
     int symbol;
+
+    // A point can name the downstream symbol whose start it waits for, so that the words of several starts are
+    // taken before the mapper sends the symbols that they release
+    symbol = int'(map_mem[map_next][39:28]) - 1;
+    if (symbol >= 0 && (symbols_started <= symbol || cycle < symbol_first[symbol] + MAP_HOLD_MARGIN)) begin
+      return 1;
+    end
     if (!header[OPTIONS][OPTION_MAP_HOLD] || map_next < header[MAP_HOLD_FROM]) begin
       return 0;
     end
@@ -849,7 +862,11 @@ module alic_tb #(
       $display("[%0d] mapper starts upstream %0d after the start of symbol %0d", cycle, upstream_of(map_next),
                header[MAP_HOLD_SYMBOL]);
     end
-    {map_sos, map_index, map_i, map_q} = map_mem[map_next];
+    if (map_mem[map_next][39:28] != 0) begin
+      $display("[%0d] mapper starts upstream %0d after the start of symbol %0d", cycle, upstream_of(map_next),
+               map_mem[map_next][39:28] - 1);
+    end
+    {map_sos, map_index, map_i, map_q} = map_mem[map_next][27:0];
     map_valid = 1'b1;
     map_shown = map_next;
   endtask
@@ -1029,7 +1046,7 @@ module alic_tb #(
         entry_state[sampled_entry] = PASSED;
       end
     end else if (sampled_valid) begin
-      if (out_valid && out_word === (sampled_word | RETRY_BIT)) begin
+      if (out_valid && (out_word & ~FIRST_BIT) === ((sampled_word | RETRY_BIT) & ~FIRST_BIT)) begin
         if (!retry_expected(sampled_entry)) begin
           fail($sformatf("ring command %0d retried with at most %0d commands outstanding and no reset or retry pending",
                          sampled_entry, COMMAND_LIMIT));
@@ -1041,7 +1058,14 @@ module alic_tb #(
         end
         entry_state[sampled_entry] = RETRIED;
         sent_open[sampled_entry] = -1;
+        if (twin_of[sampled_entry] != NOTHING) begin
+          twin_retries++;
+          $display("[ring %0d] ring command %0d (%013h), equal to the first retried command %0d, came back retried",
+                   ring_cycle, sampled_entry, command_mem[sampled_entry], twin_of[sampled_entry]);
+          twin_of[sampled_entry] = NOTHING;
+        end
         retry_queue.push_back(sampled_entry);
+        retry_word[sampled_entry] = out_word;
         retry_due.push_back(ring_cycle + ROUND_TRIP - 1);
         retried++;
       end else begin
@@ -1111,9 +1135,7 @@ module alic_tb #(
   endtask
 
   always @(posedge ring_clk) begin
-    bit decided_in_reset;
     ring_cycle = ring_cycle + 1;
-    decided_in_reset = core_reset_view;
     if (running) begin
       close_pointer();
       if (!ring_rst_n) begin
@@ -1137,11 +1159,11 @@ module alic_tb #(
           slot_entry[stage] = slot_entry[stage - 1];
           slot_in_reset[stage] = slot_in_reset[stage - 1];
         end
-        slot_in_reset[RING_LATENCY - 1] |= decided_in_reset;
         slot_valid[0] = ring_in_valid;
         slot_word[0] = ring_in_data;
         slot_entry[0] = sent_entry;
-        slot_in_reset[0] = !rst_n;
+        // Judge the slot by the reset view at the edge that registers it, which the node decides from
+        slot_in_reset[0] = core_reset_view;
         watch_open_commands();
       end
 
@@ -1242,6 +1264,22 @@ module alic_tb #(
     join_none
   endtask
 
+  // Note a new command equal to the first retried command, the head of the resend queue, while that one waits for
+  // its resend. The node must retry it, because it may take only the resent word in the place of the first one.
+  task automatic note_twin(input int entry);
+    int first;
+    twin_of[entry] = NOTHING;
+    if (slot_mem[entry][FOREIGN] || retry_queue.size() == 0) begin
+      return;
+    end
+    first = retry_queue[0];
+    if (entry_state[first] == RETRIED && command_mem[first] == command_mem[entry]) begin
+      twin_of[entry] = first;
+      $display("[ring %0d] ring command %0d sent while the equal first retried command %0d waits for its resend",
+               ring_cycle, entry, first);
+    end
+  endtask
+
   always @(negedge ring_clk) begin
     int entry;
     ring_in_valid = 1'b0;
@@ -1269,12 +1307,14 @@ module alic_tb #(
         resend_hold = ring_cycle + ROUND_TRIP;
         entry_state[entry] = INFLIGHT;
         lost_allowed[entry] = 0;
-        send_word(entry, command_mem[entry]);
+        twin_of[entry] = NOTHING;
+        send_word(entry, retry_word[entry]);
       end else if (ring_cycle >= resend_hold && program_next < program_end && entry_ready(program_next)) begin
         entry = program_next;
         program_next++;
         entry_state[entry] = INFLIGHT;
         send_word(entry, command_mem[entry]);
+        note_twin(entry);
         if (slot_mem[entry][BACKGROUND]) begin
           background_next = ring_cycle + header[BACKGROUND_GAP];
         end
@@ -1458,6 +1498,15 @@ module alic_tb #(
                      probes_retried, core_resets));
     end
 
+    // Check that the case met the node with commands equal to the first retried one before it came round again
+    if (twin_retries > 0 || header[TWIN_RETRIES] != 0) begin
+      $display("%0d commands retried while the first retried command, equal to them, waited for its resend", twin_retries);
+    end
+    if (twin_retries < header[TWIN_RETRIES]) begin
+      fail($sformatf("only %0d commands met an equal first retried command waiting for its resend, the case needs %0d",
+                     twin_retries, header[TWIN_RETRIES]));
+    end
+
     // Check that every command sent into the held group was answered before the FFT moved on
     for (int entry = 0; entry < ring_count; entry++) begin
       if (slot_mem[entry][GROUP_HOLD] && !answered_open[entry]) begin
@@ -1638,9 +1687,11 @@ module alic_tb #(
     map_end = header[MAP_SPLIT];
     tim_end = header[TIM_SPLIT];
     program_end = header[RING_SPLIT];
+    twin_retries = 0;
     for (int entry = 0; entry < ring_count; entry++) begin
       entry_state[entry] = UNSENT;
       lost_allowed[entry] = 0;
+      twin_of[entry] = NOTHING;
       sent_at[entry] = 0;
       sent_open[entry] = -1;
       answered_open[entry] = 0;
