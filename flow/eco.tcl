@@ -33,7 +33,7 @@ proc net_signatures {block} {
   return $signatures
 }
 
-define_process_corner -ext_model_index 0 X
+# Read the parasitics that flow/eco_extract.tcl wrote in a session of its own, which leaves the wires as routed
 read_parasitics before
 set before_misses [report_misses before]
 

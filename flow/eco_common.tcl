@@ -7,12 +7,23 @@ proc setting {name default} {
   return $default
 }
 
-# Extract the routed parasitics
+# Extract the routed parasitics into a SPEF file
+# The extractor orders each net's wire into long paths and drops the router's patch rectangles, so a database
+# must never be written after it in the same session.
+proc extract_spef {tag} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+}
+
+# Read the parasitics for each corner
 # Each corner reads the file by name: read once for all, the fast corner's hold came out a few ps off sign-off's.
 proc read_parasitics {tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
-  write_spef $spef
+  if {![file exists $spef]} {
+    puts "eco: FAIL no parasitics in $spef"
+    exit 1
+  }
   foreach corner [setting CORNERS ""] {
     read_spef -corner $corner $spef
   }

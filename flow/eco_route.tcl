@@ -105,6 +105,33 @@ puts "eco: [llength $reroute] edited nets and $freed neighbours within $radius u
 # them over the old wires. Each held net becomes special, with its wires copied into special wires, so the router
 # sees them as its own fixed shapes. Its regular wire is detached meanwhile, since the router deletes the wires of
 # special nets when it writes its result, and is attached again afterwards.
+# Copy the patch rectangles of a wire into special wiring
+# OpenDB's path iterator leaves the router's patches out, and new wires laid against held wires without them broke
+# end-of-line and corner spacing at sign-off. The offsets come from the wire's encoding, because the decoder's
+# getRect takes output arguments that Tcl can't pass.
+proc add_patches {wire swire} {
+  set decoder [odb::dbWireDecoder]
+  set patches 0
+  set x 0
+  set y 0
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set index [$decoder getJunctionId]
+      lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x0 y0 x1 y1
+      set direction [expr {abs($x1 - $x0) >= abs($y1 - $y0) ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
+      odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + min($x0, $x1)}] [expr {$y + min($y0, $y1)}] \
+        [expr {$x + max($x0, $x1)}] [expr {$y + max($y0, $y1)}] STRIPE $direction
+      incr patches
+    }
+  }
+  return $patches
+}
+
 proc hold_nets {block reroute} {
   set held {}
   set path [odb::dbWirePath]
@@ -140,6 +167,7 @@ proc hold_nets {block reroute} {
       }
     }
     set wire [$net getWire]
+    incr ::patches [add_patches $wire $swire]
     $wire detach
     $net setSpecial
     lappend held [list $net $guides $wire]
@@ -165,8 +193,9 @@ proc release_nets {held} {
   }
 }
 
+set ::patches 0
 set held [hold_nets $block $targets]
-puts "eco: routes [dict size $targets] nets, holds [llength $held]"
+puts "eco: routes [dict size $targets] nets, holds [llength $held] with $::patches patch rectangles"
 
 # Drop the stored access points
 # The router writes its own back at the end, and crashed there (dbITerm::setAccessPoint) with those of the route
@@ -195,9 +224,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-define_process_corner -ext_model_index 0 X
-read_parasitics after
-report_misses after
-
+# Write the result ahead of the extraction, which would drop the router's patches
 orfs_write_db $results/$output.odb
 file copy -force $results/5_4_eco_edit.sdc $results/$output.sdc
+
+# Report the slack on the result
+extract_spef after
+read_parasitics after
+report_misses after

@@ -39,7 +39,7 @@ STAGE_FILES = {
     "cts": ["constraints/alic_flow.sdc", "flow/clock_trunk.tcl", "flow/free_sites.tcl"],
     "grt": [],
     "route": [],
-    "eco": ["flow/eco.tcl", "flow/eco_common.tcl", "flow/eco_route.tcl", "flow/dont_use.tcl"],
+    "eco": ["flow/eco_extract.tcl", "flow/eco.tcl", "flow/eco_common.tcl", "flow/eco_route.tcl", "flow/dont_use.tcl"],
     "final": ["flow/layout_image.py"],
 }
 
@@ -150,6 +150,8 @@ class Flow:
             # Start from the router's own database, so that a second ECO never stacks on the first
             results = os.path.join(WORK_HOME, "results", "asap7", "alic", self.variant)
             self.run(self.make + ["do-5_route", "do-5_route.sdc"], "run_eco_start.log")
+            self.run(self.make + ["run", "RUN_SCRIPT=flow/eco_extract.tcl", "RUN_LOG_NAME_STEM=5_4_eco_extract"],
+                     "run_eco_extract.log")
             self.run(self.make + ["run", "RUN_SCRIPT=flow/eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco"], "run_eco.log")
             # Route the edits, with a wider ring of neighbours routed again on each attempt
             if os.path.isfile(os.path.join(results, "5_4_eco_edit.txt")):
