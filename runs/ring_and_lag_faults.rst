@@ -106,6 +106,26 @@ The simulation has no gate delays beyond the model's, so it shows the race
 at the clock gate and not between two plain flops. With the registered copies
 no decision flop sees the raw term, which the RTL shows by reading.
 
+Every other use of an asynchronously asserted reset term in rtl/ was read
+(``grep`` for ``core_reset``, ``ring_reset`` and ``end_reset`` outside the
+reset control). Each now steers only what it clears, or what a clear makes
+harmless:
+
+* ``fft_ready``, ``map_ready``, ``tim_ready`` and ``ring_out_valid`` are
+  gated by the raw reset at the port.
+* The clock gates of ``TIMING``, ``DS_COUNT`` and ``US_COUNT`` take the core
+  reset into their enable, and the registers behind them are cleared by it
+  on the next edge, since a reset lasts at least two edges.
+* The packer's clearing write (``fill_write``) takes the core reset into the
+  transmit buffers' write enables. A word cut short at the assertion is
+  cleared again, because every buffer is cleared before use after the reset.
+* ``response_dropped`` is set by the raw core end reset, and the FIFO
+  pointers are cleared by the raw end resets. The FIFO entries' clock gates
+  follow the full flags, which now take the registered copies.
+* ``core_end_running`` samples the core end reset in one register ahead of
+  its synchronizer into the ring domain.
+* The remaining uses only guard assertions, which synthesis leaves out.
+
 Before and after
 ----------------
 

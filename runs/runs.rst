@@ -587,6 +587,48 @@ supply straps.
      - 6,304
      - 79 from the clean checkout to the last check (base 43 to its GDS,
        change 17)
+   * - 42
+     - Release 1.3's RTL (commit 012ec83 with the ECO comment of commit
+       d02a57f): ``STATUS.SATURATED`` in the RTL and the three mends of the
+       run record *Retry order, mapper lag and reset sampling*
+     - GDS; stopped before sign-off, because its ECO stage wrote the routed
+       block after its own extraction
+     - +23.8 (OpenROAD, extracted)
+     - 0
+     - +5.9 (OpenROAD, extracted, FF)
+     - 0
+     - 0 (router)
+     - 
+     - about 40 to the GDS
+   * - 43
+     - Run 42's routed database with the ECO stage of commit 94d337b
+       (parasitics extracted in a session of their own, held wiring with its
+       patches, result written before the extraction), then ``make
+       signoff``
+     - GDS, ECO, sign-off, views; every check passed but rebuilt (views of
+       release 1.1 committed) and record (wire length 2.6% under release
+       1.1's)
+     - +16.9
+     - 0
+     - +10.2
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 6,191
+     - 10 for the ECO and final stages, 19 for the views, sign-off and checks
+
+Runs 42 and 43 built release 1.3 (run record *Retry order, mapper lag and
+reset sampling*). Synthesis gave 38,146 cells against 38,847, the node's
+kept word (46 flops) having gone. Detailed routing took 17 minutes to 0
+markers. The ECO stage found one slew miss under its 5% margin on each run
+and added one buffer (``wire7824``), and its route step routed 96 nets (the
+two edited nets and 94 neighbours within 1 um) with 43,748 held, in one
+attempt to 0 markers (377, 64, 47, 4, 4, 0). In run 42 the step wrote its
+result after its own extraction, which drops the router's patch rectangles
+(release 1.2's run 27 lost them in the same way and failed drc with 15,613
+Min_Area faults), so run 42 was not signed off. Run 43 held 66,933 patch
+rectangles with the held wiring, wrote the result before the extraction and
+gave the same router counts. Its sign-off passed drc, lvs and routing, and
+every timing, clock and electrical item (runs/run43_signoff.txt).
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its

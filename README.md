@@ -9,23 +9,26 @@ block `alic` is hardened flat on ASAP7 at 1.125 GHz (889 ps) with six SRAM
 macros, eight multiply-accumulate lanes, a global stall and a control ring
 node on its own 100 MHz clock.
 
-Release 1.2 adds one sticky status bit, `STATUS.SATURATED`, which shows
-that the subtract stage clipped a subcarrier. It is made as a change of the
-metal and via layers of release 1.1 alone, with twelve of its spare cells,
-and is judged by a sign-off configuration of its own against release 1.1's
-routed database. Release 1.2 is signed off: its release run, flow run 41,
-gave SIGNOFF PASS for release 1.1 and for the change from one `make signoff`
-(section Release 1.2 below).
+Release 1.3 is a new layout. Its RTL contains release 1.2's sticky status
+bit `STATUS.SATURATED` and mends three faults of release 1.2: a new ring
+command equal to a retried one could be taken in its place, a mapper four
+or more symbols behind the timing unit's schedule had its symbols taken as
+later ones, and an asynchronously asserted core reset could be sampled two
+ways by the ring node (section Release 1.3). Its release run from a clean checkout has not been made yet, so
+release 1.3 is not signed off. Flow run 43 passed every check of the
+sign-off but rebuilt and record, which a release run settles (section
+Targets and results).
 
-![Routed alic, flow run 26, the release run of release 1.1](runs/final.png)
+![Routed alic, flow run 43](runs/final.png)
 
-The picture shows the routed block of flow run 26: the descriptor SRAM at the
+The picture shows the routed block of flow run 43: the descriptor SRAM at the
 west edge, the two kernel SRAMs stacked and the three transmit buffers side
 by side in the west half, with their pins facing east, and the logic in the
 east half. Blue, red and green are the signal wires on M5, M6 and M7.
-runs/placed_units.png shows the placed cells of the same run coloured by
-unit, the 34 spare-cell clusters framed in black, the port sides and the
-clock trunk.
+runs/placed_units.png shows the placed cells of release 1.1's flow run 26
+coloured by unit, with the spare-cell clusters framed in black, the port
+sides and the clock trunk. The floorplan and the spare-cell plan are the
+same in release 1.3.
 
 ## Releases
 
@@ -37,227 +40,156 @@ The run records follow in later commits.
 | 1.0 candidate | 17f5bf32dce3ec9a8191215cf3fd349d89c66fb6 | flow run 21 | SIGNOFF PASS (27 checks), but its final stage, sign-off and views were run by hand past a failing ECO stage, and the integration check failed at SS | first signed-off layout |
 | 1.0 | 5fa71e442dd0246d4b99b443d1afd58db875b2d0 (flow and design files as at 2a3cb0138ffef1b72e6f1f0ce92a90f9ff197f1a) | flow run 23, one `make signoff` from a clean checkout of 2a3cb01 | SIGNOFF PASS (28 checks), every project check and the integration check passed | FFT port registers held beside their pins, ECO route step |
 | 1.1 | b510c049797b2140242b973c0b2237663711497e | flow run 26, one `make signoff` from a clean checkout of b510c04 | SIGNOFF PASS | spare cells, early timing views for hold, views committed under views/ and compared by the rebuilt check, bench run `rate` |
-| 1.2 | fe96dd3284e318cf037ed26b779c1e4e948297f3 | flow run 41, one `make signoff` from a clean checkout of fe96dd3 | SIGNOFF PASS for release 1.1 (signoff/alic.toml, 29 checks, lock and rebuilt among them) and for the change (signoff/alic_saturated.toml, 30 checks, lock, frozen and rebuilt among them), every project check passed on both, the integration check on the change's views | `STATUS.SATURATED`, a metal-only change on release 1.1's routed database with 12 spare cells (eco/) |
+| 1.2 | fe96dd3284e318cf037ed26b779c1e4e948297f3 | flow run 41, one `make signoff` from a clean checkout of fe96dd3 | SIGNOFF PASS for release 1.1 (29 checks) and for the change (signoff/alic_saturated.toml at that commit, now eco/alic_saturated.toml, 30 checks, lock, frozen and rebuilt among them), every project check passed on both | `STATUS.SATURATED`, a metal-only change on release 1.1's routed database with 12 spare cells (eco/) |
+| 1.3 | not made yet | release run not made yet | not signed off | a new layout with `STATUS.SATURATED` in the RTL and three mends: retry order, mapper lag, reset sampling |
 
-Release 1.0 stays buildable from its commit. Its figures are in runs/runs.rst
-(run 23) and in the README of that commit.
-
-Release 1.2 is signed off. One `make signoff SIGNOFF_FLAGS="--record -j 7"`
-from a clean checkout of commit fe96dd3 with an empty build/ (flow run 41,
-the release run of release 1.2, 79 minutes) rebuilt release 1.1 and gave it
-SIGNOFF PASS (29 checks) with the sign-off figures of run 26, then built the change on that database
-and gave it SIGNOFF PASS (30 checks, lock and frozen among them; antenna,
-levels, faults and record not applicable: the kit has no antenna rules, no
-macro is a hardened block, no fault is listed, and the run wrote the record),
-with every project check passing on both. Its figures are in section
-Release 1.2. Two earlier runs from clean checkouts: flow run 39 (commit
-287b846) failed only the change's record item, because that item's pending
-row still stood while the run wrote the change's figures; flow run 40
-(commit fe96dd3) passed both configurations with the same figures as run
-41, but its checkout lay where the locked limits' source could not be
-found, so its lock item was not applicable and not judged. Release 1.1
-stays signed off and buildable from its commit, and its figures and
-configuration (signoff/alic.toml) are unchanged.
+Releases 1.0, 1.1 and 1.2 stay buildable from their commits. Their figures
+are in runs/runs.rst and in the README of each commit (release 1.2's in the
+README of commit a7b9d96).
 
 ## Targets and results
 
-Release 1.1 is signed off. One `make signoff SIGNOFF_FLAGS="--record -j 7"`
-from a clean checkout of commit b510c04 with an empty build/ (flow run 26,
-the release run of release 1.1) rebuilt it from synthesis through the spare
-cells, routing, the ECO stage and the GDS to the views, and gave **SIGNOFF
-PASS** (29 checks passed, the lock and rebuilt checks among them; frozen,
-antenna, levels, faults and record not applicable, the record because the
-run wrote runs/signoff.csv). The rebuilt check found the seven committed
-views equal to the ones just built. The project's own checks and the
-integration check passed in the same command, which ended with exit status 0
-after 120 minutes. Every figure below is from run 26 unless the Run column
-says otherwise. Its worst setup and hold paths at SS and FF are in
-runs/run26_paths.txt.
+Every figure below is from flow run 43 unless the Run column says otherwise.
+Run 43 built release 1.3 from synthesis through the ECO stage, the GDS and
+the views, and ran `make signoff`. Its sign-off passed 28 checks and failed
+two: rebuilt, because the committed views were still release 1.1's, and
+record, because the wire length moved by 2.6% from release 1.1's recorded
+figure. Every project check and the integration check passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup at SS (889 ps), functional mode | 0 | +8.5 ps, TNS 0 (`fft_index[0]` to `u_group.setup_group[2]`); +140.1 ps at TT, +187.6 ps at FF | sign-off, run 26 |
-| Hold at SS, TT and FF, both modes | 0 | +28.1 ps at SS, +17.9 ps at TT, +10.7 ps at FF, the same in both modes | sign-off, run 26 |
-| Shift mode (5 ns) setup | 0 | +595.7 ps at SS | sign-off, run 26 |
-| No logic path from an input port to an output port | none | none (13 to `fft_ready` at the RTL freeze) | `make layout-check`, run 26 |
-| Stall tree and tap broadcast setup at SS, no exception (exit criterion 3) | 0 | stall +102.8 ps, broadcast +128.6 ps, no exception on either | `make stall-broadcast`, run 26 |
-| Throughput, 3,840 subcarriers | at most 15,360 cycles | 15,342 cycles | bench `workload`, run 26 |
-| Latency, input to output | at most 44 cycles | 42 cycles | bench `workload`, `gaps`, run 26 |
-| Mapper rate | 1,920 points in each 20 us symbol | every symbol taken by cycle 21,091 of 22,497 | bench `rate`, run 26 |
+| Core clock setup at SS (889 ps), functional mode | 0 | +16.9 ps, TNS 0 (`fft_index[8]` to `u_group.setup_group[7]`); +167.6 ps at TT, +240.3 ps at FF | sign-off, run 43 |
+| Hold at SS, TT and FF, both modes | 0 | +31.2 ps at SS, +20.4 ps at TT, +10.2 ps at FF, the same in both modes | sign-off, run 43 |
+| Shift mode (5 ns) setup | 0 | +545.9 ps at SS | sign-off, run 43 |
+| No logic path from an input port to an output port | none | none | `make layout-check`, run 43 |
+| Stall tree and tap broadcast setup at SS, no exception (exit criterion 3) | 0 | stall +181.9 ps, broadcast +156.7 ps, no exception on either | `make stall-broadcast`, run 43 |
+| Throughput, 3,840 subcarriers | at most 15,360 cycles | 15,342 cycles | bench `workload`, run 43 |
+| Latency, input to output | at most 44 cycles | 42 cycles | bench `workload`, `gaps`, run 43 |
+| Mapper rate | 1,920 points in each 20 us symbol | every symbol taken by cycle 21,091 of 22,497 | bench `rate`, run 43 |
 | Lanes | 6 to 12 | 8 | bench `workload` |
 | Random stalls on every interface | output identical to the unstalled run | identical | bench `stalls` (two seeds) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off, run 26 |
-| Line and branch coverage | 90% | 100%, 100% | sign-off, run 26 |
-| Cells | planned 50,000 placed | 38,847 synthesized, 44,749 placed (of them 376 spare cells and 68 tie cells of the spares), 36,854 logic in the sign-off's count, 6,152 registers in the design and 36 spare flops | sign-off and `make layout-check`, run 26 |
-| Spare cells | about 1% of the logic cells, in clusters, one within about 20 um of each unit | 376 spare cells (340 logic, 36 scan flops) in 34 clusters, 0.96% of the logic cells at placement, every unit's register centroid within 11.4 um of a cluster | spares stage and `make spare-check`, run 26 |
-| Die (locked outline) | at most 22,588 um2, 2:1, 53% starting utilization | 212.544 x 106.272 um (22,587.5 um2), 53.0% starting, 58.6% placed in the sign-off's count with taps and spares; 57.8% of cells and macros without fill, taps (0.6%) and spares (0.25%) | sign-off and `make layout-check`, run 26 |
-| SLVT share of cells | at most 35% | 17.1% | `make layout-check`, run 26 |
-| Clock insertion delay, core_clk | at most 350 ps | 327.2 ps at SS, 220.0 ps at FF | `make clock-tree`, run 26 |
-| Clock skew, core_clk | at most 80 ps | 69.2 ps at SS, 53.3 ps at FF (derated spread 112.3 and 80.0 ps) | `make clock-tree`, run 26 |
-| Clock insertion delay and skew, ring_clk | 350 ps, 80 ps | 156.9 ps and 27.3 ps at SS, 93.8 ps and 21.6 ps at FF | `make clock-tree`, run 26 |
-| Port register skew | 5% of the period (44.45 ps) | 21.7 ps at SS, 19.9 ps at TT, 18.4 ps at FF, 0 of 234 port registers over | sign-off, run 26 |
-| Clock slew at TT | 60 ps | 47.5 ps | sign-off, run 26 |
-| Slew and capacitance | 320 ps, 23.04 fF (Liberty) | 266.2 ps, 11.5 fF | sign-off, run 26 |
-| Power at the workload | none stated | 51.5 mW at TT, of which 36.0 mW in the SRAMs and 3.1 mW in the clock | sign-off, run 26 |
-| Static IR drop per rail | at most 3% | 1.03% VDD (7.2 mV), 1.03% VSS | sign-off, run 26 |
-| Routing | no marker | 0 markers | sign-off, run 26 |
-| DRC, LVS | clean | clean (25,642 markers of 15 rules that stock blocks break are not judged) | sign-off, run 26 |
-| Scan chains | 8, flushed | 8 chains (804 or 805 flops on clk, 551 on ring_clk, the 36 spare flops among them), all pass | `make scan-flush`, run 26 |
-| Hand-off views against the block's own timing | within 45 ps on 17 ports, and hold at every output | named ports within 36.8 ps at SS and 18.9 ps at FF, hold at all 110 outputs within 22.4 ps at SS and 7.4 ps at FF | `make integration-check`, run 26 |
-| Committed views equal the rebuilt ones | LEF, timing, early and constraint views | 7 of 7 equal, byte for byte | sign-off, run 26 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off, run 43 |
+| Line and branch coverage | 90% | 100%, 100% | sign-off, run 43 |
+| Cells | planned 50,000 placed | 38,146 synthesized, 43,576 logic cells placed (spares and their ties among them), 36,153 in the sign-off's count, 6,139 scan flops of which 37 spares, and 8 synchronizer flops | sign-off and `make layout-check`, run 43 |
+| Spare cells | about 1% of the logic cells, in clusters, one within about 20 um of each unit | 387 spare cells in 35 clusters, 1.01% of the logic cells at global placement, every unit's register centroid within 12.0 um of a cluster | spares stage and `make spare-check`, run 43 |
+| Die (locked outline) | at most 22,588 um2, 2:1, 53% starting utilization | 212.544 x 106.272 um (22,587.5 um2), 52.7% starting, 57.3% placed of cells and macros without fill, taps (0.58%) and spares (0.26%) | sign-off and `make layout-check`, run 43 |
+| SLVT share of cells | at most 35% | 16.8% | `make layout-check`, run 43 |
+| Clock insertion delay, core_clk | at most 350 ps | 320.2 ps at SS, 216.1 ps at FF | `make clock-tree`, run 43 |
+| Clock skew, core_clk | at most 80 ps | 60.4 ps at SS, 47.5 ps at FF (derated spread 102.7 and 74.1 ps) | `make clock-tree`, run 43 |
+| Clock insertion delay and skew, ring_clk | 350 ps, 80 ps | 158.2 ps and 26.1 ps at SS, 93.9 ps and 21.1 ps at FF | `make clock-tree`, run 43 |
+| Port register skew | 5% of the period (44.45 ps) | 22.2 ps at SS, 20.1 ps at TT, 18.8 ps at FF, 0 of 235 port registers over | sign-off, run 43 |
+| Clock slew at TT | 60 ps | 39.5 ps | sign-off, run 43 |
+| Slew and capacitance | 320 ps, 23.04 fF (Liberty) | 256.1 ps, 11.4 fF | sign-off, run 43 |
+| Power at the workload | none stated | 51.2 mW at TT | sign-off, run 43 |
+| Static IR drop per rail | at most 3% | 0.89% VDD (6.2 mV), 1.08% VSS (7.6 mV) | sign-off, run 43 |
+| Routing | no marker | 0 markers | sign-off, run 43 |
+| DRC, LVS | clean | clean | sign-off, run 43 |
+| Scan chains | 8, flushed | 8 chains (804 or 805 flops on clk, 506 on ring_clk, the 37 spare flops among them), all pass | `make scan-flush`, run 43 |
+| Hand-off views against the block's own timing | within 45 ps on 17 ports, and hold at every output | named ports within 38.3 ps at SS and 18.5 ps at FF, hold at all 110 outputs within 22.4 ps at SS and 8.0 ps at FF | `make integration-check`, run 43 |
+| Committed views equal the rebuilt ones | LEF, timing, early and constraint views | committed from run 43 | sign-off, release run |
 
 ## Status
 
-Closed (SIGNOFF PASS on run 26, from one `make signoff`):
+Closed (SIGNOFF PASS of release 1.1 on run 26 and of release 1.2 on run 41,
+and every sign-off check and project check passed again on run 43 for
+release 1.3, rebuilt and record aside as described above):
 - the specification (doc/), the reference model, the full-size RTL, the
   self-checking testbench with its twelve runs, mutants and coverage (in CI);
 - the registered `fft_ready` (design review R3-1 to R3-5), the clock trunk
   and gate-level tree, the buffered scan ports, the frozen outline, the gap
   between the stacked kernel SRAMs, the repair margins and the FFT port
   region at the west edge;
-- the spare cells: a flow stage of their own after global placement, 34
+- the spare cells: a flow stage of their own after global placement,
   clusters on a grid, in the SRAM pin channels and at every unit, with the
   logic spares tied and dont_touch and the spare flops on the clock tree and
   in the scan chains (*Specification*, section Spare cells; *Integration*,
   section Late fixes), and the spare check;
 - the early timing views, which carry each output's earliest change for
   hold at the chip, and the integration check of hold at every output;
-- the committed views under views/, compared with every rebuild;
-- the ECO stage (edit and route steps, proved on run 21's database in run 22);
-- for release 1.2: the patch of the RTL, model and bench with the new case
-  `saturated`, the copy and its design file, the net tracing, the netlist
-  edit on twelve spares, the change's configuration with `[frozen]` and its
-  goals, the spare check with the list of used spares, and the hash of
-  release 1.1's base layers;
-- every sign-off check, and the project's clock-tree, scan flush, layout,
-  four-state, stall and broadcast, integration and spare checks.
+- the committed views under views/, compared with every rebuild, with the
+  Liberty timing groups sorted by `make views` (flow/sort_timing.py);
+- the ECO stage (edit and route steps), which on run 43 repaired one slew
+  miss under its margin with one buffer and routed 96 nets with every other
+  net held, its patches included;
+- for release 1.3: `STATUS.SATURATED` in the RTL, the three mends with their
+  tests (bench cases `retry_order` and `mapper_lag`, the ring race
+  simulation), and the documents' rules for the retry, the mapper lag, the
+  resets and twelve behaviours that they had left open.
 
-Closed for release 1.2 (SIGNOFF PASS for both configurations on run 41,
-from one `make signoff`): the change's stage end to end with its final
-list of clean-up rounds, its routing and drc, the frozen check against
-release 1.1's routed database, the change's record in runs/signoff.csv,
-and every project check on the change.
+Open: the release run of release 1.3 from a clean checkout, which must give SIGNOFF PASS with the views of run 43 committed. Nothing is on the pending list, which is empty. The
+weaknesses below stand.
 
-Open: nothing on the pending list, which is empty. The router counts of
-the change's stage were equal in runs 37, 39, 40 and 41 (658, 57, 49, 4, 4,
-0; then 87, 14, 12, 0; then 1, 0), all on 7 threads with the same tools.
-The weaknesses below stand.
-
-RTL freeze is declared at the RTL of commit f4ff27e. Two changes were made
-since, each with its reason in *Specification* and *Design review*, and none
-for release 1.1. The CI (`.ci/run`, which runs `make test`) passed from a
-clean clone with an empty HOME at the release commit b510c04, and with the
-change's bench and four-state check at commit 1af4ea3 (16.5 minutes) and
-at release 1.2's commit fe96dd3 (about 17 minutes, exit status 0). It does
+RTL freeze was declared at the RTL of commit f4ff27e. Six changes were made
+since, each with its reason in *Specification* and *Design review*: two
+before release 1.1, `STATUS.SATURATED` for release 1.2, and the three mends
+of release 1.3. The CI (`.ci/run`, which runs `make test`) passed from a clean clone with an empty HOME at release 1.2's commit fe96dd3 (about 17 minutes). For release 1.3 it has not been run from a clean clone yet. It does
 not run the back end.
 
-## Release 1.1
+## Hand-off views
 
-Release 1.1 contains the RTL, the testbench and model, the constraints, the
-flow and its checks, the sign-off configuration, the run records of this
-repository, and the hand-off views below. The LEF, the four Liberty views and
-both constraint files are committed under views/. They are written by
-`make views` (flow/write_views.sh, flow/write_views.tcl and
-flow/write_views_mode.tcl) from the routed database of flow run 25, and every
-whole sign-off compares them with the views that it has just rebuilt (the
-rebuilt check, with the Liberty figures allowed 1% or 0.5 ps). The layout,
-the netlist and the parasitics are not committed, since the project keeps no
+The LEF, the four Liberty views and both constraint files are committed
+under views/. They are written by `make views` (flow/write_views.sh,
+flow/write_views.tcl, flow/write_views_mode.tcl and flow/sort_timing.py)
+from the routed database of flow run 43, each corner's timing view in an
+OpenROAD session of its own, and every whole sign-off compares them with the
+views that it has just rebuilt (the rebuilt check, with the Liberty figures
+allowed 1% or 0.5 ps). views/saturated/ holds release 1.2's views of the
+change, which its configuration compares at commit fe96dd3. The layout, the
+netlist and the parasitics are not committed, since the project keeps no
 GDS, netlist or SPEF. `make views` rebuilds them into build/views from the
 routed database, and `make signoff` does so from a clean checkout.
 
-| View | File | Size (bytes), run 26 |
+| View | File | Size (bytes), run 43 |
 |---|---|---|
-| Layout, routed and filled, SRAMs as empty cells | alic.gds (build/views) | 56,311,872 |
-| Abstract | views/alic.lef | 42,986 |
-| Timing views at SS and FF, latest change of each output | views/alic_slow.lib, views/alic_fast.lib | 213,654 and 213,241 |
-| Early views at SS and FF, earliest change of each output | views/alic_slow_early.lib, views/alic_fast_early.lib | 213,660 and 213,247 |
-| Netlist with scan and spare cells | alic.v (build/views) | 5,519,887 |
-| Parasitics at SS and FF | alic_slow.spef, alic_fast.spef (build/views) | 59,383,434 each |
-| Constraints, functional and shift modes | views/alic_func.sdc, views/alic_shift.sdc | 248,267 and 241,695 |
+| Layout, routed and filled, SRAMs as empty cells | alic.gds (build/views) | 55,027,740 |
+| Abstract | views/alic.lef | 42,971 |
+| Timing views at SS and FF, latest change of each output | views/alic_slow.lib, views/alic_fast.lib | 213,829 and 213,372 |
+| Early views at SS and FF, earliest change of each output | views/alic_slow_early.lib, views/alic_fast_early.lib | 213,835 and 213,378 |
+| Netlist with scan and spare cells | alic.v (build/views) | 5,407,536 |
+| Parasitics at SS and FF | alic_slow.spef, alic_fast.spef (build/views) | 57,568,459 each |
+| Constraints, functional and shift modes | views/alic_func.sdc, views/alic_shift.sdc | 250,771 and 248,268 |
 | Reference model | model/ | |
 
 *Integration* describes how to place, clock, reset, test and power the block
 with these views, how to read the timing and early views, and how to make a
 late fix with the spare cells.
 
+## Release 1.3
+
+Release 1.3 is built from its RTL like any full layout: `make` runs every
+stage from synthesis, and signoff/alic.toml judges the result. Its RTL
+differs from release 1.2's function in three mends, each with a test that
+failed on the RTL before the mend and passes on release 1.3 (run record
+*Retry order, mapper lag and reset sampling*, runs/ring_and_lag_faults.rst):
+
+| Fault | Mend | Test |
+|---|---|---|
+| A new ring command equal to the first retried one was taken in its place, so commands executed out of program order | The first retried command comes back with bit 46 (first) set, the controller resends retried words as they came back, and the node takes only that word while a retry is pending (*Interface*, section Retry) | bench case `retry_order`, chained onto run `ring`, with a core reset and with a full command FIFO |
+| Four released upstream symbols that the mapper had not started wrapped the 2-bit count, so symbol 0 was kept in place of symbol 4 | The count is 3 bits wide, and the mapper may be up to seven symbols behind the timing unit's schedule (*Interface*, section Timing word) | bench case `mapper_lag`, chained onto run `bursts`, lags four to seven |
+| The core reset reached the ring node's decisions without a register, so one reset edge could set `held_valid` while the kept word's clock gate missed it | The node, the FIFO flags and the core registers decide from end resets registered on their own clock (*Specification*, section Resets) | `make ring-race` (tests/ring_race), 79 trials with unequal enable and data delays |
+
+One consequence is seen at the ring: a command that the node takes in the
+ring cycle in which a core reset asserts is discarded with the FIFO
+contents, without a response (*Interface*, section Resets).
+
+Release 1.3 is a new layout, not a change of the metal and via layers, so the
+spare cells were not used and stay in the layout for later fixes. The ECO
+stage's route step was used inside a whole build for the first time on run
+42. It wrote its result after its own extraction, which drops the router's
+patch rectangles (as it did on release 1.2's run 27), so run 43 reads
+parasitics extracted in a session of their own and writes the result before
+the extraction.
+
 ## Release 1.2
 
-Release 1.2 is release 1.1 with `STATUS` bit 4 `SATURATED` (*Interface*,
-section Register map; *Specification*, section Release 1.2). The bit is set
-when a beat leaves the subcarrier FIFO with its I or Q difference saturated,
-is cleared by writing 1 or by a core reset, and lets software see that a
-kernel table at the wrong scale or an overshooting leakage estimate clipped
-subcarriers. The change came after the RTL freeze and is made in the metal
-and via layers of release 1.1 alone:
-
-- rtl/, the constraints, the flow and signoff/alic.toml stay as at release
-  1.1, so `make` rebuilds release 1.1's routed database, and release 1.1
-  still signs off on it.
-- eco/saturated.patch changes the RTL, the model, the testbench and its
-  cases. `make eco-copy` applies it to a copy under build/eco/saturated and
-  writes that copy's design file (eco/write_design.py), so the change's
-  bench, coverage, mutants, gate simulation and rtl check judge the patched
-  sources.
-- `make eco-final` (eco/run_eco.py) checks that the rebuilt base has
-  release 1.1's base layers (eco/base_layers.sha256), traces the nets to
-  connect to in the base netlist (eco/trace_nets.py), connects twelve spare
-  cells (eco/saturated.tcl, list in eco/saturated_spares.txt), routes the
-  changed nets with every other net held (the flow's ECO route step, through
-  eco/route.tcl, which adds each held net's patches to its held wiring and
-  keeps the database from before the step's extraction), routes the nets of
-  the last corner spacing faults again in clean-up rounds (eco/reroute.tcl,
-  rounds in eco/saturated_reroute.txt), and runs the base's fill,
-  extraction and GDS steps.
-- signoff/alic_saturated.toml includes the same locked limits, names the
-  copy's design file and the synthesis of the patched copy (so that equiv
-  proves the change), and holds the change to release 1.1's routed database
-  with `[frozen]` (base layers, ports, pins, pin order, outline and clock
-  tree) and its own goals of no cell added, removed, moved or resized.
-- `make signoff` builds and signs off release 1.1 and the change side by
-  side, with the project's checks on both.
-
-runs/eco_saturated.rst records every spare used, with its pins and nets, the
-traced nets and the routing runs of the change.
-
-The figures below are from flow run 41, the release run: the change built
-by `make signoff` on the base that the same command rebuilt (its base layers
-equal to eco/base_layers.sha256), and judged by
-signoff/alic_saturated.toml with SIGNOFF PASS, 30 checks passed, lock,
-frozen and rebuilt among them (antenna, levels and faults not applicable,
-and record not applicable because the run wrote the change's rows of
-runs/signoff.csv). runs/run41_signoff.txt is an excerpt of its console.
-The worst setup and hold paths of the change at SS and FF are in
-runs/run41_change_paths.txt, its worst paths through the change's nets in
-runs/run41_eco_paths.txt, and its layout picture is
-runs/final_saturated.png (the same picture as on run 37).
-
-| Target | Limit | Measured, run 41 |
-|---|---|---|
-| Cells added, removed, moved, resized (the change's goals) | 0 each | 0, 0, 0, 0 |
-| Frozen: base layers, ports, pins, pin order, outline, clock tree | unchanged from release 1.1's routed database | 0 changes in each; 335 nets rerouted |
-| Base layers against release 1.1 (eco/base_layers.sha256) | equal | equal on the rebuilt base and on the change's layout |
-| Spares used | from the plan, metal only | 12 of 376: five at spare_17, four at spare_07, one at spare_09, two at spare_11 |
-| Equivalence with the patched RTL's synthesis | proved | pass (6 of 6 items) |
-| Setup WNS, functional mode | 0 | +8.5 ps at SS (the release 1.1 path `fft_index[0]` to `u_group.setup_group[2]`), +140.0 at TT, +187.5 at FF |
-| Setup WNS, shift mode | 0 | +596.9 ps at SS, +695.7 at TT, +747.0 at FF |
-| Hold WNS, both modes | 0 | +27.7 ps at SS, +17.6 at TT, +10.1 at FF |
-| Worst paths through the change's nets (eco/report_paths.tcl, 6_final.spef) | 0 | setup +105.4 ps at SS (`command_address[9]` to `response_value[4]`), hold +37.0 ps at FF (`command_is_read` to `response_value[4]`) |
-| Bench, gate simulation, coverage on the patched copy | pass, 90% | pass (bench 16 of 16, gate simulation 24 of 24, coverage 3 of 3 items) |
-| Mutants | 85%, 70% in control | 93.3%, 90.0% in control |
-| Routing | no marker | 0 |
-| DRC | clean | clean |
-| LVS, power, IR drop | clean, 3% | clean, 51.5 mW, 1.03% |
-| Clock insertion delay and skew, core_clk | 350 ps, 80 ps | 326.9 ps and 69.2 ps at SS, 219.7 ps and 52.4 ps at FF (release 1.1: 327.2 and 69.2 at SS) |
-| Hand-off views of the change against its own timing | within 45 ps on 17 ports | within 36.8 ps at SS and 18.9 ps at FF, hold at every output passed |
-| Committed views of the change equal the rebuilt ones | 7 views | 7 of 7 (rebuilt check) |
-| Project checks on the change | pass | scan flush (release 1.1 chain list, 8 of 8 chains), clock tree, layout, constraints, stall and broadcast (stall +102.3 ps, broadcast +129.3 ps), spare check with the list (376 of 376, 12 used), four-state on the copy, integration check on the change's views |
-
-The routing faults of runs 28 to 36 came from the flow's ECO route step: it
-copies each held net into special wiring with an OpenDB iterator that leaves
-out the router's patch rectangles, so the router could not see them. With
-the patches added (67,730 rectangles on 31,088 held nets) the faults fell
-from 23 to 2 corner spacing faults, and two clean-up rounds on four nets and
-then one cleared them. runs/eco_saturated.rst gives the runs.
+Release 1.2 added `STATUS.SATURATED` as a change of the metal and via layers
+of release 1.1 with twelve spare cells. Its patch (eco/saturated.patch), its
+netlist edit, routing and clean-up scripts, its spare list and base-layer
+hash stay in eco/, with its sign-off configuration, now
+eco/alic_saturated.toml, and its committed views in views/saturated/. They
+are outside the build and CI and run at commit fe96dd3, where `make signoff`
+builds release 1.1 and the change side by side. runs/eco_saturated.rst
+records the change, and runs/runs.rst its runs 27 to 41.
 
 ## Using it
 
@@ -266,26 +198,24 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus
 Verilog, KLayout and Python 3 with PyYAML.
 
     make test            # CI: model, cases, bench, mutants, coverage, four-state check,
-                         # the same for release 1.2's patched copy,
-                         # flow to global placement, early sign-off, floorplan check
+                         # ring race simulation, flow to global placement, early sign-off,
+                         # floorplan check
     make function        # bench, mutants and coverage only
+    make ring-race       # ring node decisions against a reset inside a clock gate's setup window
     make final           # flow to the routed, repaired, filled and streamed block
     make signoff         # the flow, the whole sign-off, the project's own checks and the views
     make views           # hand-off views in build/views and the integration check
     make stall-broadcast # stall tree and tap broadcast at SS, with no exception on them
     make spare-check     # every planned spare cell in the routed database and the netlist
-    make eco-function    # release 1.2: bench, mutants and coverage of the patched copy
-    make eco-final       # release 1.2: the change on the base's routed database, to its GDS
-    make eco-signoff     # release 1.2: its views, its sign-off and the project's checks on it
 
 `build/` holds every result and can be a link to a cache folder. Flow stages
 rerun when the content of their inputs changes (flow/run_stage.py keeps a
 hash of each stage's RTL, constraints, settings and scripts). The stages are
 synth, floorplan, global-place, spares (the spare-cell clusters, fixed and
 tied, *Specification*, section Spare cells), place, scan (chain stitching),
-cts (trunk and tree), grt, route, eco (repairs on the extracted routed block,
-then routing of the touched nets and their neighbours, with the rest held)
-and final (density fill, extraction, reports and GDS).
+cts (trunk and tree), grt, route, eco (repairs on the routed block's
+parasitics, extracted in a session of their own, then routing of the touched
+nets and their neighbours, with the rest held) and final (density fill, extraction, reports and GDS).
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's main figures to
 runs/signoff.csv, which later runs are compared with.
 
@@ -300,16 +230,17 @@ Only the verdict SIGNOFF PASS of `signoff` signs the design off, and the
 checks that it makes are not repeated here. The project's own checks cover
 what it does not measure:
 
-| Check | Script | Result on run 26 |
+| Check | Script | Result on run 43 |
 |---|---|---|
-| Scan flush through all eight chains at the 5 ns shift clock, with the spare flops counted against the chain list | tests/scan_flush/run.sh | pass, 8 of 8 chains, 6,180 scan flops of which 36 spares |
+| Scan flush through all eight chains at the 5 ns shift clock, with the spare flops counted against the chain list | tests/scan_flush/run.sh | pass, 8 of 8 chains, 6,139 scan flops of which 37 spares |
 | Insertion delay and skew at SS and FF over every register and SRAM clock pin | flow/check_clock_tree.tcl | pass |
-| Outline, utilization (placed cells and macros, with taps and spares apart and fill left out), macros, pin sides and layers, signal layers, SLVT share, chains | flow/check_floorplan.py | pass, placed utilization 57.8% of cells and macros, taps 0.6%, spares 0.25% |
+| Outline, utilization (placed cells and macros, with taps and spares apart and fill left out), macros, pin sides and layers, signal layers, SLVT share, chains | flow/check_floorplan.py | pass, placed utilization 57.3% of cells and macros, taps 0.58%, spares 0.26% |
 | Constraints of both modes with a clean check_setup, and no logic path from an input port to an output port | flow/check_constraints.tcl | pass |
 | No control output unknown after reset (four-state, Icarus), also with a beat held from time 0 | tests/four_state/run.sh | pass, 2 runs |
-| Stall tree and tap broadcast at SS with no exception on them | flow/check_stall_broadcast.tcl | pass, stall +102.8 ps, broadcast +128.6 ps |
-| Hand-off views in a generated top: arcs, pins, endpoints, 17 ports against the block, and hold at all 110 outputs against the block's earliest change | flow/integration/run.sh | pass, named ports within 36.8 ps at SS and 18.9 ps at FF, hold at the outputs within 22.4 and 7.4 ps (failed on run 21 at SS: 72.2 ps on `fft_i[3]`) |
-| Every planned spare cell in the routed database and the hand-off netlist, with its master, place, orientation and ties, and every spare flop stitched | flow/check_spares.py | pass, 376 of 376 |
+| Ring node decisions against `rst_n` falling 0 to 60 ps before a ring edge, with a clock gate model whose enable reaches its latch 20 ps after data reaches a flop: program order, no livelock, every word leaving the node whole | tests/ring_race/run.sh | pass, 79 of 79 trials |
+| Stall tree and tap broadcast at SS with no exception on them | flow/check_stall_broadcast.tcl | pass, stall +181.9 ps, broadcast +156.7 ps |
+| Hand-off views in a generated top: arcs, pins, endpoints, 17 ports against the block, and hold at all 110 outputs against the block's earliest change | flow/integration/run.sh | pass, named ports within 38.3 ps at SS and 18.5 ps at FF, hold at the outputs within 22.4 and 8.0 ps (failed on run 21 at SS: 72.2 ps on `fft_i[3]`) |
+| Every planned spare cell in the routed database and the hand-off netlist, with its master, place, orientation and ties, and every spare flop stitched | flow/check_spares.py | pass, 387 of 387 |
 
 Each of these checks was seen to fail once on a broken input: the scan flush
 on a netlist with two SI connections of chain 3 swapped, the clock tree check
@@ -324,34 +255,25 @@ check with a 600 ps clock and an added false path, the integration check
 on a Liberty without `eq_valid` and on the views of release 1.0, whose single
 clock-to-output table per output is up to 228.4 ps late for hold at SS on
 `eq_valid` (run record *Output spread*), and the spare check on run 25's
-routed database with `spare_17_nand2` removed and on a netlist without it.
+routed database with `spare_17_nand2` removed and on a netlist without it,
+and the ring race simulation on the RTL before release 1.3's mend (79 of 79
+trials, and 10 of 38 command trials, at 2 to 20 ps, with a copy that resends
+under the old rule; run record *Retry order, mapper lag and reset
+sampling*).
 
-For release 1.2 the same checks run on the change (`make eco-signoff`),
-and two gained a mode or a sibling. The spare check takes the list of the
-spares that a change used (`SPARE_USED`); on run 28's change it passed with
-eco/saturated_spares.txt, and failed without the list (34 problems on the
-twelve used spares) and with `spare_11_buf_0` left out of it (3 problems).
-eco/base_layers.py hashes every instance's name, master, place and
-orientation; it gave release 1.1's hash on runs 25 and 26 and on both
-rebuilt bases and change layouts of runs 27 and 28, and failed on a copy of
-run 26's database with `hold7143` moved by one site. The patched bench
-chains the new case `saturated` onto the run `errors` (`+test=errors,saturated`),
-because the sign-off allows twelve runs. It saturates I alone, Q alone and
-both, up and down, gives exact 0x7FFF and 0x8000 without overflow, clears
-with a write of bit 4 in the cycle of a saturated pop and after it, leaves
-the bit on writes of 0 and of 0xE, and clears it with a core reset in
-mid-traffic, under random stalls. Every existing run checks bit 4 at each
-`STATUS` read against the model. Ten broken copies of the new RTL (the clear
-inverted, the event-wins term dropped, either overflow ignored, exact rails
-counted, the reset removed, the clear taken from bit 3 or from any write,
-the event without the pop, bit 4 read as 0) each failed the bench. Its
-default mutant draw takes no mutant in the new logic; a draw with another
-seed took one (`saturation_event` stuck at 0), which `reset_core` caught.
+Release 1.2's change added a spare check mode with the list of the spares
+that a change used (`SPARE_USED`) and a hash of the base layers
+(eco/base_layers.py). Both were seen to fail on broken inputs then, and the
+README of commit a7b9d96 gives those runs. The bench case `saturated`,
+chained onto the run `errors`, checks `STATUS.SATURATED`, and every run
+checks bit 4 at each `STATUS` read against the model.
 
 The testbench (tb/alic_tb.sv) is self-checking against vectors that the
 reference model (model/) writes into tests/cases/. Its twelve runs and what
-each covers are listed in *Design review*. For this release it gained two
-checks of what the specification requires: in every run, a ring command sent
+each covers are listed in *Design review*. Three cases are chained onto
+other runs, because the sign-off allows twelve: `saturated` onto `errors`,
+`retry_order` onto `ring` and `mapper_lag` onto `bursts`. Release 1.1 gained
+two checks of what the specification requires: in every run, a ring command sent
 while the FFT holds a group open must be answered within 16 ring cycles
 (*Specification*, section Access schedule), and the run `rate` paces the
 mapper at 1,920 points in each 20 us symbol and fails a symbol that is not
@@ -403,44 +325,23 @@ Other weaknesses found so far:
   fails on each of them, as it did on release 1.2 with 34 problems. The
   check traces a spare flop's clock through any single-input cell.
 - The ECO stage repairs on the flow's own extraction, not on the sign-off's
-  figures, and only where a corner's slack is below 0 ps. Its repair has no
-  parasitics for the nets that it edits, and its route step also moves the
-  wires of the neighbours that it frees: forced to repair hold to 10 ps on
-  run 21's database, it ended at +2.08 ps on an SRAM input (run 22). On the
-  release runs 23 and 26 it made no edit, so its route step has run on run
-  21's database only (run 22), and never inside a whole `make signoff`.
-  The change's route step of release 1.2, through eco/route.tcl, ran
-  inside `make signoff` on runs 39 to 41.
+  figures: slew and capacitance under a 5% margin always, and timing only
+  where a corner's slack is below 0 ps. Its repair has no parasitics for
+  the nets that it edits, and its route step also moves the wires of the
+  neighbours that it frees: forced to repair hold to 10 ps on run 21's
+  database, it ended at +2.08 ps on an SRAM input (run 22). On run 43 it
+  added one buffer for a slew miss under the margin and routed 96 nets.
 - Every figure that involves an SRAM path rests on the typical-only SRAM
   views and is an estimate.
-- Release 1.2's routing: the flow's ECO route step holds the other nets as
-  special wiring copied without the router's patches (23 markers on run 28),
-  which eco/route.tcl now adds. The router still missed two corner spacing
-  faults against held wiring on run 37, and the clean-up rounds that fix
-  them name their nets by hand from sign-off's report, so a rebuild that
-  routes differently (another thread count or tool version) can need other
-  rounds. Inside `make signoff` on runs 39, 40 and 41 (7 threads, the same
-  tools) the router's counts equalled run 37's in every round. Its result written after its own extraction also lost every patch
-  and five wires of the GDS (run 27), so the change takes the database from
-  before that extraction.
-- The patched bench chains cases in one run. Chained without lining both
+- The bench chains cases in one run. Chained without lining both
   clocks up with their phase at time 0, a second case met "ring command 0
   taken while the ring domain sees the core reset", so the bench starts each
   later case where both clocks repeat that phase (every 8,890 ns). Whether
   the bench or the RTL is at fault there was not analysed.
-- The change's bench case `saturated` pins the cycle of a clearing write
+- The bench case `saturated` pins the cycle of a clearing write
   against a saturated pop by a calibrated release delay of the equalizer
   (2 cycles). A change of the command path's latency makes its two timed
   trials fail, and the delay must then be calibrated again.
-- The view writer gives an input with setup checks against both clocks
-  (`ring_rst_n`) its two timing groups in either order from one run to the
-  next, which failed the change's rebuilt check on run 32 against run 28's
-  views, whose figures were equal. The change's views are sorted by
-  eco/sort_timing.py. Release 1.1's views are left as its flow writes them,
-  so a later rebuild of release 1.1 can fail its rebuilt check the same way.
-- The change's routing moved the wires of nets within 1 um of the used
-  spares, clock leaves among them: the core_clk insertion at SS read
-  326.9 ps on runs 28 and 37 against 327.2 ps on run 26.
 - The worst setup path at SS in flow run 26, from `fft_index[0]` to
   `u_group.setup_group[2]` (+8.5 ps), carries five hold buffers (`hold3040`,
   `hold3975`, `hold3041`, `hold3950` and `hold3454`) with 178.5 ps of its
@@ -453,7 +354,21 @@ Other weaknesses found so far:
   put the input register `u_group.input_register.g_chunk[2].bits[32]`
   45.8 ps after its reference, held at +30.3 ps by the chain. That run
   picked another reference register than the sign-off, so both figures are
-  approximate. A faster speed grade would look here first.
+  approximate. A faster speed grade would look here first. On run 43 the
+  worst setup path at SS starts at the same port group, from `fft_index[8]`
+  to `u_group.setup_group[7]` (+16.9 ps).
+- The ring race simulation models a clock gate's extra enable setup by one
+  transport delay on every gate's enable. It does not model two plain flops
+  that see a raw reset term differently, and no timing simulation of the
+  netlist was run. That no decision flop sees a raw term was found by
+  reading the RTL (run record *Retry order, mapper lag and reset sampling*).
+- The mapper may run at most seven symbols behind the timing unit's
+  schedule (*Interface*, section Timing word). Beyond that the count of
+  released symbols wraps, and a symbol is again taken as a later one. The
+  block does not flag it.
+- A command that the node takes in the ring cycle in which a core reset
+  asserts gets no response. The ring controller must treat it like the
+  commands that the reset discards from the command FIFO.
 
 ## Layout of the repository
 
