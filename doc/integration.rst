@@ -119,34 +119,34 @@ the skew cover every register and SRAM clock pin.
      - Run
    * - Insertion delay (latest pin)
      - ``clk``
-     - 327.2 ps
-     - 220.0 ps
-     - flow run 26, ``make clock-tree``
+     - 320.2 ps
+     - 216.1 ps
+     - flow run 43, ``make clock-tree``
    * - Skew
      - ``clk``
-     - 69.2 ps
-     - 53.3 ps
-     - flow run 26, ``make clock-tree``
+     - 60.4 ps
+     - 47.5 ps
+     - flow run 43, ``make clock-tree``
    * - Mean arrival at the port registers
      - ``clk``
-     - 274.3 ps
-     - 180.8 ps
-     - sign-off of flow run 26
+     - 279.8 ps
+     - 184.5 ps
+     - sign-off of flow run 43
    * - Insertion delay (latest pin)
      - ``ring_clk``
-     - 156.9 ps
-     - 93.8 ps
-     - flow run 26, ``make clock-tree``
+     - 158.2 ps
+     - 93.9 ps
+     - flow run 43, ``make clock-tree``
    * - Skew
      - ``ring_clk``
-     - 27.3 ps
-     - 21.6 ps
-     - flow run 26, ``make clock-tree``
+     - 26.1 ps
+     - 21.1 ps
+     - flow run 43, ``make clock-tree``
    * - Mean arrival at the port registers
      - ``ring_clk``
-     - 140.9 ps
-     - 80.8 ps
-     - sign-off of flow run 26
+     - 142.2 ps
+     - 82.4 ps
+     - sign-off of flow run 43
 
 The specification allows 350 ps of insertion delay and 80 ps of skew, and
 the block meets both at SS and FF. The clock reaches one BUFx24 beside the
@@ -409,28 +409,28 @@ flop's chain and position, is ``scan_chains.txt`` among the flow reports.
      - Flops
      - At ``scan_out``
      - Run
-   * - 0 to 5
+   * - 0 and 3
      - ``clk``
      - 804 each
      - The shifted-in pattern, unchanged
-     - flow run 26
-   * - 6
+     - flow run 43
+   * - 1, 2, 4, 5 and 6
      - ``clk``
-     - 805
+     - 805 each
      - The shifted-in pattern, inverted
-     - flow run 26
+     - flow run 43
    * - 7
      - ``ring_clk``
-     - 551
-     - The shifted-in pattern, inverted
-     - flow run 26
+     - 506
+     - The shifted-in pattern, unchanged
+     - flow run 43
 
-The chains hold the 36 spare flops as well (see Late fixes). The chain
+The chains hold the 37 spare flops as well (see Late fixes). The chain
 lengths and their parity can change at every build, so take them from the
 chain list of the release. The scan flush simulation
 (``make scan-flush``) shifts a pattern through all eight chains of the
 routed netlist and expects exactly this inversion. It passed on all eight
-chains of flow run 26. It compares the chain lengths with the chain list,
+chains of flow run 43. It compares the chain lengths with the chain list,
 but not the order of the flops, and it does not simulate capture.
 
 Late fixes
@@ -439,7 +439,7 @@ Late fixes
 The block carries spare cells in its base layers, so that a fault found after
 tape-out can be mended in the metal and via layers alone. *Specification*,
 section Spare cells, gives the mix and the rules that place them. Flow run
-26 placed 376 spare cells in 34 clusters. Each cluster holds two ``INVx2``,
+43 placed 387 spare cells in 35 clusters. Each cluster holds two ``INVx2``,
 a ``BUFx2``, a ``BUFx4f``, a ``NAND2x1``, a ``NOR2x1``,
 an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, an ``AO22x1`` and an
 ``SDFHx1`` on ``clk``, with two tie cells. The cluster nearest the ring node
@@ -448,10 +448,10 @@ writes its plan, with each spare cell's cluster, master, place, orientation
 and clock, to ``spares.txt`` among the flow reports, and the placed picture
 (runs/placed_units.png) frames each cluster in black.
 
-The six clusters ``spare_00``, ``spare_05``, ``spare_06``, ``spare_08``,
-``spare_10`` and ``spare_12`` lie in the pin channels beside the SRAMs, and
+The six clusters ``spare_00``, ``spare_05``, ``spare_06``, ``spare_09``,
+``spare_11`` and ``spare_13`` lie in the pin channels beside the SRAMs, and
 the rest on the grid and at the units below. The distances are those of the
-plan of flow run 26.
+plan of flow run 43.
 
 .. list-table::
    :header-rows: 1
@@ -461,29 +461,29 @@ plan of flow run 26.
      - Nearest cluster
      - From the unit's register centroid
    * - Lanes 0 to 7
-     - ``spare_20`` to ``spare_29``
-     - 0.4 to 7.9 um
+     - ``spare_19`` to ``spare_30``
+     - 0.5 to 9.2 um
    * - Window
-     - ``spare_14``
-     - 7.8 um
+     - ``spare_15``
+     - 3.4 um
    * - Kernel unit
-     - ``spare_05``
-     - 8.2 um
+     - ``spare_08``
+     - 5.9 um
    * - Transmit unit
-     - ``spare_12``
+     - ``spare_13``
      - 11.4 um
    * - Group former, stall unit and FFT port region
      - ``spare_03``
-     - 3.9, 1.4 and 9.5 um
+     - 10.5, 2.3 and 9.5 um
    * - Subcarrier FIFO and output stage
-     - ``spare_17``
+     - ``spare_18``
      - 0.5 um
    * - Frame control
      - ``spare_06``
-     - 8.6 um
+     - 12.0 um
    * - Control unit
      - ``spare_07``
-     - 8.6 um
+     - 5.3 um
    * - Ring node
      - ``spare_04``
      - 0.8 um
@@ -558,23 +558,23 @@ each rail.
      - Value
      - Run
    * - Total power at the workload
-     - 51.5 mW
-     - sign-off of flow run 26
+     - 51.2 mW
+     - sign-off of flow run 43
    * - Of which the six SRAMs
      - 36.0 mW
-     - sign-off of flow run 26
+     - sign-off of flow run 43
    * - Of which the clock network
-     - 3.1 mW
-     - sign-off of flow run 26
+     - 3.0 mW
+     - sign-off of flow run 43
    * - Of which leakage
-     - 0.88 mW
-     - sign-off of flow run 26
+     - 0.87 mW
+     - sign-off of flow run 43
    * - Static IR drop on ``VDD``
-     - 7.21 mV (1.03%)
-     - sign-off of flow run 26
+     - 6.20 mV (0.89%)
+     - sign-off of flow run 43
    * - Static IR drop on ``VSS``
-     - 7.19 mV (1.03%)
-     - sign-off of flow run 26
+     - 7.56 mV (1.08%)
+     - sign-off of flow run 43
 
 The activity comes from a simulation without cell delays, so glitch power
 is not included.
@@ -652,8 +652,8 @@ have no arcs, and ``rst_n`` and ``ring_rst_n`` have setup arcs only. Each
 view has the outline area and the corner's leakage. The views are written
 without a driving cell on the inputs, so each pin takes its slew from the
 top. They carry no on-chip variation, so derate the block like any cell.
-Their input setup and hold arcs stay nominal, and on flow run 26 they came
-within 36.8 ps of the block's own timing at SS. No view holds a
+Their input setup and hold arcs stay nominal, and on flow run 43 they came
+within 38.3 ps of the block's own timing at SS. No view holds a
 combinational arc, because no output follows an input without a register
 between them.
 
@@ -775,15 +775,15 @@ about 800 ps of port path and clock, and 5 ps of slew and load.
      - 148.8 ps
      - flow run 23
    * - Named ports
-     - 36.8 ps
-     - 18.9 ps
-     - flow run 26
+     - 38.3 ps
+     - 18.5 ps
+     - flow run 43
    * - Earliest change of an output, with the early views
      - 22.4 ps
-     - 7.4 ps
-     - flow run 26
+     - 8.0 ps
+     - flow run 43
 
-The check passes on the views of flow runs 23 and 26 with the early views. On the
+The check passes on the views of flow runs 23, 26 and 43 with the early views. On the
 release 1.0 views, which have no early view, it fails at both corners, on
 ``eq_valid``, ``tim_ready``, ``map_ready`` and ``fft_ready``, and at SS on
 ``ring_out_valid`` as well. On flow run 21 it had failed at SS on
