@@ -353,7 +353,8 @@ are mended in the RTL of release 1.3, and F4 in the documents.
      - Moderate
      - *Interface* and *Integration* state that a core or ring reset in test
        mode must last longer than two ``ring_clk`` periods.
-     - ``reset_core`` with ``test_mode`` high
+     - ``reset_core`` with ``test_mode`` high, whose short pulses last
+       25 ns and meet the rule. No run tries a shorter pulse in test mode
 
 Release 1.2
 -----------
