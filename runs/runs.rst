@@ -615,6 +615,19 @@ supply straps.
      - 0 (router), 0 (sign-off)
      - 6,191
      - 10 for the ECO and final stages, 19 for the views, sign-off and checks
+   * - 44
+     - Release run of release 1.3: clean checkout of commit 1286231 with an
+       empty build/, one ``make signoff`` with ``--record``; router counts of
+       every round and every sign-off figure equal to run 43's
+     - GDS, ECO, sign-off, views; SIGNOFF PASS (29 checks, lock and rebuilt
+       among them), every project check passed
+     - +16.9
+     - 0
+     - +10.2
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 6,191
+     - 68 from the clean checkout to the last check
 
 Runs 42 and 43 built release 1.3 (run record *Retry order, mapper lag and
 reset sampling*). Synthesis gave 38,146 cells against 38,847, the node's
@@ -629,6 +642,11 @@ Min_Area faults), so run 42 was not signed off. Run 43 held 66,933 patch
 rectangles with the held wiring, wrote the result before the extraction and
 gave the same router counts. Its sign-off passed drc, lvs and routing, and
 every timing, clock and electrical item (runs/run43_signoff.txt).
+Run 44, the release run, rebuilt run 43 from a clean checkout: detailed
+routing went 7,830, 895, 436, 6, 0 in both, and the ECO stage held the same
+66,933 patch rectangles and routed to 0 markers in the same rounds. Its
+sign-off gave SIGNOFF PASS with the committed views of run 43 equal to the
+rebuilt ones (runs/run44_signoff.txt, runs/run44_paths.txt).
 
 Run 15 stitched 6,143 flops into chains of 799 or 800 flops on ``clk`` and
 549 on ``ring_clk``, with 616 buffers on the scan enable. The tree and its

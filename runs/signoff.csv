@@ -2,20 +2,20 @@ name,figure,value
 alic,bench_lanes,8
 alic,bench_latency_cycles,42
 alic,bench_symbol_cycles,15342
-alic,cell_area_um2,6303.69
+alic,cell_area_um2,6191.15
 alic,core_area_um2,21138.9
 alic,die_area_um2,22587.5
 alic,excepted_endpoints,456
 alic,exceptions,15
-alic,hold_slack_ns,0.010664
+alic,hold_slack_ns,0.010184
 alic,max_delays_ns,0.889
 alic,period_ns,0.889
-alic,power_mw,51.463
-alic,setup_slack_ns,0.008517
-alic,synth_cells,38847
+alic,power_mw,51.2081
+alic,setup_slack_ns,0.016939
+alic,synth_cells,38146
 alic,throughput_ratio,0.998828
-alic,timed_endpoints,26822
-alic,wire_length_um,223241
+alic,timed_endpoints,26636
+alic,wire_length_um,217405
 alic_saturated,bench_lanes,8
 alic_saturated,bench_latency_cycles,42
 alic_saturated,bench_symbol_cycles,15342

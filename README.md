@@ -14,12 +14,11 @@ bit `STATUS.SATURATED` and mends three faults of release 1.2: a new ring
 command equal to a retried one could be taken in its place, a mapper four
 or more symbols behind the timing unit's schedule had its symbols taken as
 later ones, and an asynchronously asserted core reset could be sampled two
-ways by the ring node (section Release 1.3). Its release run from a clean checkout has not been made yet, so
-release 1.3 is not signed off. Flow run 43 passed every check of the
-sign-off but rebuilt and record, which a release run settles (section
-Targets and results).
+ways by the ring node (section Release 1.3). Release 1.3 is signed off:
+its release run, flow run 44, gave SIGNOFF PASS from one `make signoff` on a
+clean checkout, with every project check passing.
 
-![Routed alic, flow run 43](runs/final.png)
+![Routed alic, flow run 43, whose layout the release run 44 rebuilt](runs/final.png)
 
 The picture shows the routed block of flow run 43: the descriptor SRAM at the
 west edge, the two kernel SRAMs stacked and the three transmit buffers side
@@ -41,7 +40,7 @@ The run records follow in later commits.
 | 1.0 | 5fa71e442dd0246d4b99b443d1afd58db875b2d0 (flow and design files as at 2a3cb0138ffef1b72e6f1f0ce92a90f9ff197f1a) | flow run 23, one `make signoff` from a clean checkout of 2a3cb01 | SIGNOFF PASS (28 checks), every project check and the integration check passed | FFT port registers held beside their pins, ECO route step |
 | 1.1 | b510c049797b2140242b973c0b2237663711497e | flow run 26, one `make signoff` from a clean checkout of b510c04 | SIGNOFF PASS | spare cells, early timing views for hold, views committed under views/ and compared by the rebuilt check, bench run `rate` |
 | 1.2 | fe96dd3284e318cf037ed26b779c1e4e948297f3 | flow run 41, one `make signoff` from a clean checkout of fe96dd3 | SIGNOFF PASS for release 1.1 (29 checks) and for the change (signoff/alic_saturated.toml at that commit, now eco/alic_saturated.toml, 30 checks, lock, frozen and rebuilt among them), every project check passed on both | `STATUS.SATURATED`, a metal-only change on release 1.1's routed database with 12 spare cells (eco/) |
-| 1.3 | not made yet | release run not made yet | not signed off | a new layout with `STATUS.SATURATED` in the RTL and three mends: retry order, mapper lag, reset sampling |
+| 1.3 | 12862316474dbc3c1a5a353e90617f8e0c8d51d3 | flow run 44, one `make signoff` from a clean checkout of 1286231 | SIGNOFF PASS (29 checks, lock and rebuilt among them), every project check and the integration check passed | a new layout with `STATUS.SATURATED` in the RTL and three mends: retry order, mapper lag, reset sampling |
 
 Releases 1.0, 1.1 and 1.2 stay buildable from their commits. Their figures
 are in runs/runs.rst and in the README of each commit (release 1.2's in the
@@ -49,12 +48,21 @@ README of commit a7b9d96).
 
 ## Targets and results
 
-Every figure below is from flow run 43 unless the Run column says otherwise.
-Run 43 built release 1.3 from synthesis through the ECO stage, the GDS and
-the views, and ran `make signoff`. Its sign-off passed 28 checks and failed
-two: rebuilt, because the committed views were still release 1.1's, and
-record, because the wire length moved by 2.6% from release 1.1's recorded
-figure. Every project check and the integration check passed.
+Release 1.3 is signed off. One `make signoff SIGNOFF_FLAGS="--record -j 7"`
+from a clean checkout of commit 1286231 with an empty build/ (flow run 44,
+the release run of release 1.3, 68 minutes) rebuilt it from synthesis
+through the ECO stage, the GDS and the views, and gave **SIGNOFF PASS** (29
+checks passed, lock and rebuilt among them; frozen, antenna, levels, faults
+and record not applicable, the record because the run wrote
+runs/signoff.csv). The rebuilt check found the seven committed views, which
+run 43 wrote, equal to the ones just built. The project's own checks and the
+integration check passed in the same command, which ended with exit status
+0. Run 44 repeated run 43 exactly: the router's counts in every round, the
+ECO stage's edit, and every sign-off and project figure. The figures below
+are from run 43 and equal run 44's (runs/run44_signoff.txt, worst paths in
+runs/run44_paths.txt). Run 43's own sign-off had failed only rebuilt, on
+release 1.1's views, and record, on the wire length 2.6% under release
+1.1's recorded figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -86,13 +94,11 @@ figure. Every project check and the integration check passed.
 | DRC, LVS | clean | clean | sign-off, run 43 |
 | Scan chains | 8, flushed | 8 chains (804 or 805 flops on clk, 506 on ring_clk, the 37 spare flops among them), all pass | `make scan-flush`, run 43 |
 | Hand-off views against the block's own timing | within 45 ps on 17 ports, and hold at every output | named ports within 38.3 ps at SS and 18.5 ps at FF, hold at all 110 outputs within 22.4 ps at SS and 8.0 ps at FF | `make integration-check`, run 43 |
-| Committed views equal the rebuilt ones | LEF, timing, early and constraint views | committed from run 43 | sign-off, release run |
+| Committed views equal the rebuilt ones | LEF, timing, early and constraint views | 7 of 7 equal | sign-off, run 44 |
 
 ## Status
 
-Closed (SIGNOFF PASS of release 1.1 on run 26 and of release 1.2 on run 41,
-and every sign-off check and project check passed again on run 43 for
-release 1.3, rebuilt and record aside as described above):
+Closed (SIGNOFF PASS of release 1.3 on run 44, from one `make signoff`):
 - the specification (doc/), the reference model, the full-size RTL, the
   self-checking testbench with its twelve runs, mutants and coverage (in CI);
 - the registered `fft_ready` (design review R3-1 to R3-5), the clock trunk
@@ -116,14 +122,15 @@ release 1.3, rebuilt and record aside as described above):
   simulation), and the documents' rules for the retry, the mapper lag, the
   resets and twelve behaviours that they had left open.
 
-Open: the release run of release 1.3 from a clean checkout, which must give SIGNOFF PASS with the views of run 43 committed. Nothing is on the pending list, which is empty. The
-weaknesses below stand.
+Open: nothing on the pending list, which is empty. The weaknesses below
+stand.
 
 RTL freeze was declared at the RTL of commit f4ff27e. Six changes were made
 since, each with its reason in *Specification* and *Design review*: two
 before release 1.1, `STATUS.SATURATED` for release 1.2, and the three mends
-of release 1.3. The CI (`.ci/run`, which runs `make test`) passed from a clean clone with an empty HOME at release 1.2's commit fe96dd3 (about 17 minutes). For release 1.3 it has not been run from a clean clone yet. It does
-not run the back end.
+of release 1.3. The CI (`.ci/run`, which runs `make test`) passed from a clean clone with
+an empty HOME at release 1.3's commit 1286231 (553 seconds, exit status 0).
+It does not run the back end.
 
 ## Hand-off views
 
