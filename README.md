@@ -387,9 +387,11 @@ Other weaknesses found so far:
 | tb/, tests/cases/ | testbench and its generated vectors |
 | tests/four_state/ | four-state reset check (Icarus) |
 | tests/scan_flush/ | scan flush simulation of the gate netlist (Icarus) |
+| tests/ring_race/ | ring node decisions against a reset within a clock gate's setup window (Icarus) |
 | constraints/ | SDC of the func and shift modes, and the flow's copy of func with scan_en free |
 | flow/ | flow settings, floorplan, spare cells, power grid, scan swap and stitching, clock trunk, ECO, views and the project's checks |
 | flow/integration/ | top-level check of the hand-off views |
-| views/ | committed LEF, timing, early and constraint views of the release, written by `make views` |
+| views/ | committed LEF, timing, early and constraint views of the release, written by `make views`; views/saturated/ holds release 1.2's |
+| eco/ | release 1.2's metal-only change and its sign-off configuration, outside the build and CI, run at commit fe96dd3 |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | table of flow runs, the records of runs that decided something, pictures and sign-off figures |
